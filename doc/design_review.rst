@@ -1,0 +1,125 @@
+=============================
+Design review: saddleback-bac
+=============================
+
+The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, and rows S1 onward from the cases worked while the specification was written. The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - A PG holds 95 cells of shared use against a threshold of 100 and receives a 10-cell packet. The shared check fails while XOFF is still clear, so the packet is dropped. Shared use never reaches the threshold, XOFF never sets, and the lossless class drops where it should pause.
+     - High
+     - A packet that fails the PG's shared check goes to headroom, and the same slot sets XOFF.
+     - test=pfc
+   * - R2
+     - With alpha 1/16 the threshold is 15, and the XON offset is 16. A paused PG drains to zero and still fails "0 < 15 - 16", so XOFF stays set. The PG gets no further slot and stays paused after the congestion has gone.
+     - High
+     - XOFF clears when no headroom is in use and shared use is at most the threshold less the offset, taken as 0 when negative. The last release of a PG always clears it.
+     - test=pfc
+   * - R3
+     - With the use, the free space and a threshold table each in its own register, slot m misses the charges of slots m-1 to m-4, so its free space is four cycles old against a limit of two.
+     - High
+     - Use counts load in stage W, and the alpha shift and selection are done in stage R, so slot m sees every charge up to slot m-3. The pool check adds the charges of slots m-1 and m-2 to the use.
+     - test=pools
+   * - R4
+     - Slot 0 raises the watermark of queue 5 to 100. Slot 2, a release on queue 5, read the old watermark 90 and writes back 95 over 100. A watermark read in slot r is undone in the same way by an update in slot r+2.
+     - High
+     - Every field is forwarded over the three older slots, the watermark included, and a watermark read counts as a write.
+     - test=forwarding
+   * - R5
+     - A release clears XOFF in stage W of slot 1, but the admission of slot 2 on the same PG is decided a cycle earlier with the old XOFF, so it is sent to headroom or dropped.
+     - High
+     - The next XOFF is computed in stage X and forwarded with the PG entry.
+     - test=forwarding
+   * - R6
+     - After a reset of the core alone, the queue manager keeps its 16 credits while the block issues 16 more, so the FIFO overflows. Releases of packets admitted before the reset debit zeroed counts, which wrap to about 1,048,571.
+     - High
+     - ``rst_n`` resets the partition's whole core domain, queue manager included. Every count saturates at zero with a sticky status bit, and a release that finds the FIFO full is discarded with a sticky bit.
+     - test=core_reset
+   * - R7
+     - With two-flop reset synchronisers in each domain, an AHB transfer in the first ``hclk`` cycle after ``hresetn`` ends completes OKAY without effect, and the first two admission requests after ``rst_n`` get no decision.
+     - High
+     - Each reset is a synchronous reset used directly in its own domain, and reaches the other domain only through a synchroniser.
+     - test=core_reset, test=fabric_reset
+   * - R8
+     - The ``hclk`` half of the bridge is reset by the synchronised ``rst_n``, so a transfer that is waiting when ``rst_n`` is asserted either completes OKAY with its write lost or waits for ever.
+     - Medium
+     - The slave's protocol state is reset only by ``hresetn``, and a transfer that is waiting when ``rst_n`` is asserted ends with ERROR.
+     - test=core_reset
+   * - R9
+     - With ``scan_en`` and ``test_mode`` at 1, OpenSTA passes no edge through the ASAP7 clock gates, so the flow never repairs the chain links of gated registers. Sign-off times them at FF, where about 30 ps of skew meets about 23 ps of allowed skew.
+     - High
+     - The flow's own constraints leave ``scan_en`` and ``test_mode`` free and repair shift hold after the clock tree. The sign-off constraints of each mode keep the case values.
+     - signoff run in mode shift, hold at FF
+   * - R10
+     - At 5,500 um2 of cells the 3:2 core is 174.5 um tall, and a 168 um profile column with a 10 um PFC strip needs 178 um. Sizing with plain flops before the scan swap takes about 437 um2 off and shortens the core to about 171 um.
+     - High
+     - Columns are rebalanced to at most 162.4 um, the core is sized with scan flops counted, the strip is 8 um, and a floorplan check tests that the tallest column, its halo and the strip fit.
+     - floorplan check in CI (tests/check_floorplan.tcl)
+   * - a
+     - A limit check on a difference that saturates at zero admits too much. With a PG minimum guarantee of 0, stage R gives max(0 - 10, 0) = 0 for a 10-cell packet, and stage X finds the use of 0 within it, so 10 cells enter an account that guarantees none. A queue with a threshold of 5 takes a 100-cell packet into an empty shared account in the same way.
+     - High
+     - Every check compares use plus cells with the limit exactly. A stage-R subtraction keeps its borrow as a "does not fit" bit for the minimum, shared, headroom, port and pool checks, and a guarantee of 0 admits nothing.
+     - test=pools
+   * - b
+     - A PG with no use receives a packet while its pool is full and its headroom guarantee and the headroom pool are exhausted. The packet reaches the headroom step, sets XOFF and is dropped. The PG holds no cells, so no release ever re-evaluates it, and it stays paused.
+     - High
+     - XOFF is cleared whenever PG minimum, PG shared, headroom minimum and headroom shared use are all zero after the slot, and this overrides the set.
+     - test=pfc
+   * - c
+     - A reset that enters the other domain without synchronisation clears the bridge flops there at any point of a clock cycle. The acknowledge synchroniser and the slave's toggle compare can then disagree for one ``hclk`` cycle, and a waiting write completes OKAY although the core never performed it. ASAP7 scan flops have no asynchronous reset for the usual synchroniser either.
+     - High
+     - Each reset passes into the other domain through three plain flops, which synchronise both its assertion and its release, before any running logic there uses it. The held address and data of the bridge are not reset, because they are read only after a toggle.
+     - test=both_resets, test=fabric_reset
+   * - d
+     - Without a functional input delay, ``rst_n`` and ``hresetn`` are unconstrained, so the release can reach a far flop one cycle after a near one. The request register then leaves reset an edge before the decision pipeline, and the first request after ``rst_n`` loses its decision.
+     - Medium
+     - Both resets carry functional input delays of half a period, ``rst_n`` 588 ps after ``clk`` and ``hresetn`` 1,250 ps after ``hclk``, which leaves 553 ps and 1,175 ps to reach every flop in one cycle.
+     - signoff timing, func mode, rst_n and hresetn input delays
+   * - e
+     - With a single code for headroom, a release cannot tell the headroom guarantee from the headroom pool. A packet charged to the headroom minimum and then released from headroom shared leaves the minimum use stuck and drives the headroom pool use below zero.
+     - High
+     - The ingress charge has 2 bits, PG minimum, PG shared, headroom minimum and headroom shared, and a release credits exactly the account that its admission charged.
+     - test=pfc, test=random
+   * - f
+     - A PG holds 500 cells of shared use in pool 0 when software moves it to pool 1. Its releases then credit pool 1, which saturates at zero, while pool 0 keeps 500 cells in use for ever. A pool number of 6 with 4 service pools charges a pool that does not exist.
+     - Medium
+     - Software must stop and drain a PG or queue before changing its pool field. The block refuses with ERROR, and writes nothing, a profile write that changes the pool field while the entry's shared use is nonzero or names a pool at or above ``SERVICE_POOLS``.
+     - test=registers
+   * - S1
+     - The profile macros have a single port. A PG profile write in slot w is written at edge 4, the edge at which the admission of slot w+3 must read a PG profile from the same macro, so one of the two is lost.
+     - High
+     - The write lands at the first edge 1, from edge 4 of slot w on, of a slot that carries no admission, and that slot is made idle. Slots w+1 to w+3 use the old profile, as before.
+     - test=registers
+   * - S2
+     - The headroom shared use is a 10-bit field, but the headroom pool size has 20 bits. With a headroom pool of 4,000 cells and a headroom guarantee of 0, nine 127-cell packets of one paused PG add up to 1,143 cells, and the field wraps to 119.
+     - Medium
+     - The headroom shared step also requires the PG's headroom shared use plus the cells to be at most 1,023.
+     - test=pfc
+   * - S3
+     - A queue's shared use can reach the pool size of 1,048,575 cells while its minimum use holds 65,535, and an egress port's shared and minimum uses can add up to about 1,572,000. The 20-bit watermark of that sum wraps.
+     - Low
+     - Counter watermarks saturate at 2^20 - 1.
+     - test=pools
+   * - S4
+     - There is one credit wire. The queue manager receives its first credit at edge t0+256 and sends a release that leaves the FIFO at edge t0+258, while the 16 initial credits are still being returned until t0+271. Two credits fall in one cycle and one is lost.
+     - Medium
+     - The block counts the credits it owes and returns one in every cycle in which the count is nonzero.
+     - test=init
+   * - S5
+     - A pool of use 1,000 has its size written to 500. The use then exceeds the size until releases bring it down, so an assertion that use never exceeds size fails without any wrong decision. Slots w+1 and w+2 still decide with the old size.
+     - Low
+     - The invariant is stated against the size in force, and a size below the use sets a sticky status bit, makes the free space 0 and refuses shared charges to the pool.
+     - test=pools
+   * - S6
+     - The ready bit of the status word can never be read as 0, because every access during initialisation gets ERROR, so the status word alone cannot show that the block is initialising.
+     - Low
+     - None in hardware. The specification states that a successful status read always shows ready, and that readiness is also seen from the first credit.
+     - test=init
