@@ -76,7 +76,7 @@ The plan of the block was worked through concrete cases before design work, and 
    * - c
      - A reset that enters the other domain without synchronisation clears the bridge flops there at any point of a clock cycle. The acknowledge synchroniser and the slave's toggle compare can then disagree for one ``hclk`` cycle, and a waiting write completes OKAY although the core never performed it. ASAP7 scan flops have no asynchronous reset for the usual synchroniser either.
      - High
-     - Each reset passes into the other domain through three plain flops, which synchronise both its assertion and its release, before any running logic there uses it. The held address and data of the bridge are not reset, because they are read only after a toggle.
+     - ``rst_n`` passes into the ``hclk`` domain through three plain flops, which synchronise both its assertion and its release, before any running logic there uses it. ``hresetn`` does not cross at all, because clearing the core's acknowledge toggle while the request toggle keeps its value would replay the last access. The held address and data of the bridge are not reset, because they are read only after a toggle.
      - test=both_resets, test=fabric_reset
    * - d
      - Without a functional input delay, ``rst_n`` and ``hresetn`` are unconstrained, so the release can reach a far flop one cycle after a near one. The request register then leaves reset an edge before the decision pipeline, and the first request after ``rst_n`` loses its decision.

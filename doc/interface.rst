@@ -227,7 +227,7 @@ PFC
 AHB-Lite
 ========
 
-The slave takes single 32-bit transfers. An address phase is sampled at an ``hclk`` edge at which ``ahb_hsel`` and ``ahb_hready`` are high. With ``ahb_htrans`` IDLE or BUSY, the following data phase is a zero-wait OKAY (``ahb_hreadyout`` 1, ``ahb_hresp`` 0). With NONSEQ or SEQ, a transfer starts, and SEQ is treated as NONSEQ. When ``ahb_hsel`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+The slave takes single 32-bit transfers. An address phase is sampled at an ``hclk`` edge at which ``ahb_hsel`` and ``ahb_hready`` are high. With ``ahb_htrans`` IDLE or BUSY, the following data phase is a zero-wait OKAY (``ahb_hreadyout`` 1, ``ahb_hresp`` 0). With NONSEQ or SEQ, a transfer starts, and SEQ is treated as NONSEQ (``ahb_htrans[0]`` is not used). While the slave has no data phase in progress, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 whatever ``ahb_hsel`` does. During its own wait cycles ``ahb_hreadyout`` stays 0 even if ``ahb_hsel`` falls.
 
 A transfer that passes its checks is carried to the core and performed in one slot. Its data phase has these cycles:
 
@@ -418,11 +418,11 @@ Admissions, releases and register accesses meet only in the slot pipeline, and t
    * - AHB transfer started while the core is in reset or initialising.
      - ERROR.
    * - ``rst_n`` asserted in any cycle of a waiting transfer.
-     - ERROR. If the access was already performed, its effect is undone by the reset and initialisation, so no effect survives.
+     - ERROR, unless the core had performed the access and returned its acknowledge before the first ``clk`` edge with ``rst_n`` low. The transfer then ends OKAY with the data of the access. In both cases the reset and initialisation undo the effect of the access, so no effect survives.
    * - AHB transfer in the first ``hclk`` cycle after ``rst_n`` ends.
      - ERROR, because the core initialises for 256 ``clk`` cycles (about 120 ``hclk`` cycles).
    * - ``hresetn`` asserted in any cycle of a waiting transfer.
-     - The response is lost. The core side either drops the access before it takes a slot or performs it in full with the response discarded, so a write or watermark read has its whole effect or none. The core is otherwise undisturbed.
+     - The response is lost. The access is dropped when ``hresetn`` is low at the edge that ends its first data-phase cycle. Otherwise it is performed in full in the core and its response discarded, so a write or watermark read has its whole effect or none. The core is otherwise undisturbed.
    * - AHB transfer in the first ``hclk`` cycle after ``hresetn`` ends.
      - Accepted and performed normally.
    * - ``rst_n`` and ``hresetn`` together, overlapping in any way.

@@ -598,11 +598,12 @@ The AHB-Lite slave and its half of the bridge run on ``hclk``, and everything el
 #. The request toggle from ``hclk`` to ``clk``, and the acknowledge toggle back, each through a two-flop synchroniser.
 #. The held address, write flag and write data, which stay stable from the request toggle until the acknowledge returns.
 #. The held read data and error flag, which stay stable from the acknowledge until the next request.
-#. ``rst_n`` into the ``hclk`` domain and ``hresetn`` into the ``clk`` domain, each through a three-stage synchroniser of plain flops.
+#. ``rst_n`` into the ``hclk`` domain, through a three-stage synchroniser of plain flops.
+#. The core's ready state into the ``hclk`` domain, through a two-flop synchroniser.
 
 The slave registers the address phase of a transfer, captures the write data in the first data-phase cycle, then toggles the request. The core side sees the toggle after its synchroniser and presents the access to the slot choice (``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``). When the slot completes, the core returns ``reg_done`` with ``reg_rdata`` and ``reg_error`` and toggles the acknowledge, after which the slave ends the data phase. A held bus is sampled only after the matching toggle has passed its synchroniser, which takes at least two periods of the receiving clock. Every path from a held bus must therefore arrive within one period of the receiving clock, and the constraints bound these paths to that. All other paths between ``clk`` and ``hclk`` are asynchronous and are not timed.
 
-Each reset synchroniser carries both the assertion and the release of its reset, and its output resets the other domain's half of the bridge. No running logic in a domain uses the other domain's reset before it has passed the synchroniser. The held address and data and the held read data are not reset, because their values matter only after a toggle.
+The ``rst_n`` synchroniser carries both the assertion and the release of the reset, and its output clears the request toggle and ends a waiting transfer on the ``hclk`` side. No running logic on ``hclk`` uses ``rst_n`` before it has passed the synchroniser. ``hresetn`` does not cross at all. It resets only the slave's protocol state and leaves both toggles and the ``clk`` half of the bridge alone, because resetting one toggle while the other keeps its value would show the core a request that was never made. The held address and data and the held read data are not reset, because their values matter only after a toggle.
 
 Resets
 ======
@@ -622,8 +623,8 @@ Resets
      - 32 ``clk`` cycles (37.6 ns). This is at least 14 ``hclk`` cycles after synchronisation, more than the three synchroniser stages, the two toggle stages and the two-cycle ERROR response need.
      - A request sampled at edge t0 is accepted and gets a reason 1 decision at edge t0+5. A release in that cycle is taken into the FIFO. An AHB transfer gets ERROR while the core initialises.
    * - ``hresetn``
-     - The AHB slave's protocol state and, through its synchroniser, the ``clk`` half of the bridge. A transfer waiting then is dropped before it takes a slot or completes in the core with its response discarded. Admissions, releases, counts, pools, XOFF and registers are untouched.
-     - 16 ``hclk`` cycles (40 ns). This is at least 33 ``clk`` cycles after synchronisation, more than the three synchroniser stages and the five cycles in which a register slot already in the pipeline completes.
+     - The AHB slave's protocol state. A transfer is dropped before it takes a slot when ``hresetn`` is low at the edge that ends its first data-phase cycle. A transfer issued before that completes in the core, and its response is discarded. Admissions, releases, counts, pools, XOFF and registers are untouched.
+     - 16 ``hclk`` cycles (40 ns). The bridge itself needs no minimum, because ``hresetn`` clears no crossing state. The figure gives an issued access time to complete in the core (at most 14 ``hclk`` cycles) before the fabric starts again.
      - A transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is accepted and completes normally.
 
 While ``rst_n`` is low, requests get no decision, releases are ignored and ``adm_dec_valid``, ``adm_dec_data``, ``rel_credit`` and ``pfc_xoff`` are 0. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` and ``ahb_hrdata`` are 0, and no transfer is accepted. Both resets may overlap in any way, and each then does what it does alone.
