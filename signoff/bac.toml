@@ -41,3 +41,27 @@ reason = "scan flops are swapped in and chains stitched on the placed database"
 what = "unread_input"
 names = ["ahb_hprot", "ahb_hmastlock"]
 reason = "the register slave gives every transfer the same response whatever its protection and lock attributes"
+
+# resets: half a period from the partition's reset distribution, so that every flop leaves reset at one edge
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan ports: half a period of their chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

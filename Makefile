@@ -1,0 +1,135 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# placement and routing results depend on the thread count, so it is fixed
+THREADS := 8
+
+KIT_DIR := build/kit
+SYNTH_DIR ?= build/synth
+SYNTH_WORK := $(SYNTH_DIR)/orfs
+SIGNOFF_DIR := build/signoff
+
+# empty takes the rtl default
+SERVICE_POOLS ?=
+
+CI_CHECKS ?= lock,design,bench
+
+# build/ may be a link into a cache whose folder is gone
+$(shell mkdir -p "$$(readlink -m build)")
+
+.PHONY: all kit synth sim bench signoff ci check-floorplan clean FORCE
+
+all: finish
+
+# content stamps
+# A stage depends on its stamp, which holds the hash of its inputs and settings and is rewritten only
+# when that hash changes, so a new date alone reruns nothing.
+define stamp
+@mkdir -p $(dir $@); \
+{ sha256sum $(1) </dev/null; echo '$(2)'; } | sha256sum > $@.$$$$; \
+if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# design.json
+DESIGN_JSON ?= design.json
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(*(value if isinstance(value, list) else [value]))' 2>/dev/null)
+rtl_files = $(call design_field,["files"])
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_INPUTS := flow/kit/kit.tcl $(wildcard $(addprefix $(PLATFORM_DIR)/, \
+    config.mk setRC.tcl openRoad/make_tracks.tcl openRoad/tapcell.tcl \
+    lef/asap7_tech_*.lef lef/asap7sc7p5t_28_L_*.lef lef/asap7sc7p5t_28_SL_*.lef \
+    lef/fakeregfile_128x64.lef lef/fakeregfile_64x64.lef lef/fakeram7_256x32.lef \
+    lib/NLDM/fakeregfile_128x64.lib lib/NLDM/fakeregfile_64x64.lib lib/NLDM/fakeram7_256x32.lib \
+    lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib* lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*))
+
+kit: $(KIT_DIR)/kit.mk
+
+$(KIT_DIR)/.inputs: FORCE
+	$(call stamp,$(KIT_INPUTS),$(FLOW_HOME))
+
+$(KIT_DIR)/kit.mk: $(KIT_DIR)/.inputs
+	FLOW_HOME=$(FLOW_HOME) tclsh flow/kit/kit.tcl $(KIT_DIR)
+
+-include $(KIT_DIR)/kit.mk
+
+# synthesis
+SYNTH_RESULT := $(SYNTH_WORK)/results/asap7/bac/base
+SYNTH_INPUTS = $(rtl_files) flow/synth/config.mk flow/synth/synth.tcl $(KIT_DIR)/kit.mk \
+    $(wildcard $(FLOW_HOME)/scripts/synth*.tcl $(FLOW_HOME)/scripts/util.tcl)
+SYNTH_SETTINGS = $(FLOW_HOME) $(shell $(FLOW_HOME)/../tools/install/yosys/bin/yosys -V) pools=$(SERVICE_POOLS) \
+    $(filter-out THREADS=% SYNTH_DIR=% DESIGN_JSON=%,$(MAKEOVERRIDES))
+
+synth: $(SYNTH_DIR)/bac.v $(SYNTH_DIR)/bac.sdc $(SYNTH_DIR)/bac_report.txt
+
+$(SYNTH_DIR)/.inputs: FORCE $(KIT_DIR)/kit.mk
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/bac.v: $(SYNTH_DIR)/.inputs
+	$(if $(rtl_files),,$(error $(DESIGN_JSON) names no RTL files))
+	$(if $(KIT_SYNTH_DONT_USE),,$(error $(KIT_DIR)/kit.mk gives no dont-use list))
+	rm -rf $(SYNTH_WORK)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth/config.mk \
+	    WORK_HOME=$(SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+	    VERILOG_FILES='$(rtl_files)' DONT_USE_CELLS='$(KIT_SYNTH_DONT_USE)' \
+	    $(if $(SERVICE_POOLS),VERILOG_TOP_PARAMS='SERVICE_POOLS $(SERVICE_POOLS)') \
+	    $(SYNTH_RESULT)/1_2_yosys.v
+	cp $(SYNTH_WORK)/reports/asap7/bac/base/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt
+	cp $(SYNTH_RESULT)/1_2_yosys.v $@
+
+$(SYNTH_DIR)/bac.sdc: $(SYNTH_DIR)/bac.v constraints/bac_flow.sdc
+	cp constraints/bac_flow.sdc $@
+
+$(SYNTH_DIR)/.report_inputs: FORCE $(SYNTH_DIR)/bac.v
+	$(call stamp,$(SYNTH_DIR)/bac.v flow/synth/report.tcl $(KIT_DIR)/tech.tcl $(wildcard constraints/*.sdc))
+
+$(SYNTH_DIR)/bac_report.txt: $(SYNTH_DIR)/.report_inputs
+	NETLIST=$(SYNTH_DIR)/bac.v $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/synth/report.tcl > $@.log 2>&1
+	grep -v '^\[INFO ODB' $@.log > $@
+
+# layout stages: floorplan, scan, place, cts, route, finish, ci-place
+-include flow/pnr.mk
+
+# simulation
+sim:
+	$(if $(wildcard tb/*.sv),,$(error no testbench in tb/))
+	mkdir -p build/sim
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(call design_field,["bench"]["top"]) \
+	    -Mdir build/sim/obj -o bench $(call design_field,["bench"]["files"]) $(rtl_files) $(wildcard models/*.v)
+	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")' | \
+	while read -r arguments; do \
+	    echo "bench $$arguments"; \
+	    build/sim/obj/bench $$arguments +period_ns=$(call design_field,["clocks"][0]["period_ns"]); \
+	done
+
+bench:
+	$(SIGNOFF) run signoff/bac.toml --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
+
+# sign-off and ci
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run signoff/bac.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bac || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+ci:
+	$(SIGNOFF) run signoff/bac.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/ci
+	$(MAKE) --no-print-directory ci-place
+	$(SIGNOFF) run signoff/bac.toml --early $(CI_ODB) -j $(THREADS) --out $(SIGNOFF_DIR)/early
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan: ci-place
+	ODB=$(CI_ODB) $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/check_floorplan.tcl
+
+clean:
+	rm -rf build/* build/.[!.]*
+
+FORCE:

@@ -1,0 +1,288 @@
+#!/usr/bin/env tclsh
+# usage: tclsh flow/kit/kit.tcl OUTDIR (FLOW_HOME set)
+
+if {[llength $argv] != 1 || ![info exists env(FLOW_HOME)]} {
+    puts stderr "usage: FLOW_HOME=... tclsh flow/kit/kit.tcl OUTDIR"
+    exit 2
+}
+set out [lindex $argv 0]
+set platform [file normalize $env(FLOW_HOME)/platforms/asap7]
+
+proc fail {message} {
+    puts stderr "kit: $message"
+    exit 1
+}
+
+proc find_one {pattern} {
+    set found [glob -nocomplain $pattern]
+    if {[llength $found] != 1} {
+        fail "expected one file for $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc read_text {path} {
+    set channel [open $path rb]
+    if {[string match *.gz $path]} {
+        zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_lines {path lines} {
+    set channel [open $path.[pid] w]
+    puts $channel [join $lines \n]
+    close $channel
+    file rename -force $path.[pid] $path
+}
+
+# every pattern must name something in the kit
+proc expand {patterns cells} {
+    set matched {}
+    foreach pattern $patterns {
+        set hits [lsearch -all -inline -glob $cells $pattern]
+        if {![llength $hits]} {
+            fail "pattern $pattern matches no cell of the kit"
+        }
+        lappend matched {*}$hits
+    }
+    return [lsort -unique $matched]
+}
+
+# views
+set lef_dir $platform/lef
+set lib_dir $platform/lib/NLDM
+set tech_lef [find_one $lef_dir/asap7_tech_1x_*.lef]
+set flavours {LVT L SLVT SL}
+set cell_lefs {}
+foreach {flavour tag} $flavours {
+    lappend cell_lefs [find_one $lef_dir/asap7sc7p5t_28_${tag}_1x_*.lef]
+}
+set macros {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macros {
+    lappend macro_lefs [find_one $lef_dir/$macro.lef]
+    lappend macro_libs [find_one $lib_dir/$macro.lib]
+}
+
+# liberty by corner, flavour and family
+set families {AO INVBUF OA SEQ SIMPLE}
+foreach corner {SS TT FF} {
+    set libs($corner) {}
+    foreach {flavour tag} $flavours {
+        foreach family $families {
+            lappend libs($corner) [find_one $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*.lib*]
+        }
+    }
+    set sequential [read_text [find_one $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_*.lib*]]
+    regexp {nom_voltage\s*:\s*([0-9.]+)} $sequential -> voltage($corner)
+    regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $sequential -> temperature($corner)
+}
+
+# cells of the kit, from the slow liberty and the cell lefs
+set lib_cells {}
+foreach path $libs(SS) {
+    foreach {-> name} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} [read_text $path]] {
+        lappend lib_cells $name
+    }
+}
+set lib_cells [lsort -unique $lib_cells]
+set lef_cells {}
+foreach path $cell_lefs {
+    foreach {-> name} [regexp -all -inline {\nMACRO\s+(\S+)} [read_text $path]] {
+        lappend lef_cells $name
+    }
+}
+set lvt_cells [lsearch -all -inline -glob $lib_cells *_ASAP7_75t_L]
+set slvt_cells [lsearch -all -inline -glob $lib_cells *_ASAP7_75t_SL]
+
+# technology
+set tech [read_text $tech_lef]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {![regexp "\nLAYER $layer\\s" $tech]} {
+        fail "layer $layer missing from $tech_lef"
+    }
+}
+set site asap7sc7p5t
+foreach path $cell_lefs {
+    if {![regexp "\nSITE $site\\s" [read_text $path]]} {
+        fail "site $site missing from $path"
+    }
+}
+
+# exclusions, restated from the platform's DONT_USE_CELLS
+set platform_config [read_text $platform/config.mk]
+set platform_dont_use {}
+foreach {-> list} [regexp -all -inline {\nexport DONT_USE_CELLS\s*\+?=\s*([^\n]*)} $platform_config] {
+    lappend platform_dont_use {*}$list
+}
+if {$platform_dont_use ne {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}} {
+    fail "the platform's DONT_USE_CELLS changed to '$platform_dont_use'"
+}
+
+# synthesis: lvt only, and no flop without a scan twin
+set synth_dont_use [concat $platform_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L *_ASAP7_75t_SL}]
+expand $synth_dont_use $lib_cells
+
+# after synthesis: scan flops may be sized, slvt stays barred
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
+set barred [expand $dont_use $lib_cells]
+
+# setup repair only: slvt logic and buffers, never sequential, clock or tie cells
+set sequential_slvt [expand {DFF* SDF* ICG* DHL* DLL* CKINV* TIE*} $slvt_cells]
+set slvt_barred [expand $platform_dont_use $slvt_cells]
+set setup_cells {}
+foreach cell $slvt_cells {
+    if {$cell ni $sequential_slvt && $cell ni $slvt_barred} {
+        lappend setup_cells $cell
+    }
+}
+
+# hold: the delay cells that the platform bars, and the smallest buffer
+set hold_cells [expand {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} $lvt_cells]
+
+# clock tree
+set cts_buffers [expand {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $lvt_cells]
+set cts_root_buffer [expand BUFx12_ASAP7_75t_L $lvt_cells]
+
+# scan swap pairs and the clock gate
+set scan_pairs {}
+foreach size {1 2 3} {
+    lappend scan_pairs {*}[expand [list DFFHQNx${size}_ASAP7_75t_L SDFHx${size}_ASAP7_75t_L] $lvt_cells]
+}
+set clock_gate [expand ICGx1_ASAP7_75t_L $lvt_cells]
+expand {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L BUFx2_ASAP7_75t_L} $lvt_cells
+
+# physical cells from the lef
+set tap_cell [expand TAPCELL_ASAP7_75t_L $lef_cells]
+set fill_cells [expand {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L} $lef_cells]
+set tap_distance 25
+if {![regexp "\n\\s*-distance $tap_distance\\s" [read_text $platform/openRoad/tapcell.tcl]]} {
+    fail "the platform's tap distance is no longer $tap_distance um"
+}
+
+# layer rc, restated from setRC.tcl
+set rc_lines {}
+foreach line [split [read_text $platform/setRC.tcl] \n] {
+    if {[regexp {^set_layer_rc -layer M[1-7] } $line] || [regexp {^set_layer_rc -via V[1-8] } $line]} {
+        lappend rc_lines $line
+    } elseif {[regexp {^set_wire_rc -signal } $line]} {
+        set signal_rc $line
+    }
+}
+if {[llength $rc_lines] != 15 || ![info exists signal_rc]} {
+    fail "setRC.tcl no longer gives M1 to M7, V1 to V8 and the signal wire"
+}
+
+# tracks, restated from make_tracks.tcl
+set track_lines {}
+foreach line [split [read_text $platform/openRoad/make_tracks.tcl] \n] {
+    if {[regexp {^make_tracks M[1-9] } $line]} {
+        lappend track_lines $line
+    }
+}
+if {![llength $track_lines]} {
+    fail "make_tracks.tcl gives no tracks on M1 to M9"
+}
+
+file mkdir $out
+set banner "# generated by flow/kit/kit.tcl from $platform; do not edit"
+
+write_lines $out/tech.tcl [list \
+    $banner \
+    "set ::kit(platform) $platform" \
+    "set ::kit(tech_lef) $tech_lef" \
+    "set ::kit(cell_lefs) [list $cell_lefs]" \
+    "set ::kit(macro_lefs) [list $macro_lefs]" \
+    "set ::kit(macros) [list $macros]" \
+    "set ::kit(corners) {ss tt ff}" \
+    "set ::kit(libs,ss) [list [concat $libs(SS) $macro_libs]]" \
+    "set ::kit(libs,tt) [list [concat $libs(TT) $macro_libs]]" \
+    "set ::kit(libs,ff) [list [concat $libs(FF) $macro_libs]]" \
+    "set ::kit(voltage,ss) $voltage(SS)" \
+    "set ::kit(voltage,tt) $voltage(TT)" \
+    "set ::kit(voltage,ff) $voltage(FF)" \
+    "set ::kit(temperature,ss) $temperature(SS)" \
+    "set ::kit(temperature,tt) $temperature(TT)" \
+    "set ::kit(temperature,ff) $temperature(FF)" \
+    "set ::kit(site) $site" \
+    "set ::kit(tracks) $out/tracks.tcl" \
+    "set ::kit(rc) $out/rc.tcl" \
+    "set ::kit(signal_layers) {M2 M7}" \
+    "set ::kit(clock_layers) {M4 M7}" \
+    "set ::kit(power_only_layers) {M8 M9}" \
+    "set ::kit(tap_distance) $tap_distance" \
+]
+
+write_lines $out/cells.tcl [list \
+    $banner \
+    "set ::kit(synth_dont_use) [list $synth_dont_use]" \
+    "set ::kit(dont_use) [list $dont_use]" \
+    "set ::kit(setup_cells) [list $setup_cells]" \
+    "set ::kit(hold_cells) [list $hold_cells]" \
+    "set ::kit(cts_buffers) [list $cts_buffers]" \
+    "set ::kit(cts_root_buffer) $cts_root_buffer" \
+    "set ::kit(port_buffer) BUFx2_ASAP7_75t_L" \
+    "set ::kit(tie_hi) {TIEHIx1_ASAP7_75t_L H}" \
+    "set ::kit(tie_lo) {TIELOx1_ASAP7_75t_L L}" \
+    "set ::kit(clock_gate) {$clock_gate ENA CLK GCLK SE}" \
+    "set ::kit(scan_pairs) [list $scan_pairs]" \
+    "set ::kit(tap_cell) $tap_cell" \
+    "set ::kit(fill_cells) [list $fill_cells]" \
+]
+
+write_lines $out/rc.tcl [concat \
+    [list $banner] \
+    $rc_lines \
+    [list \
+        "# the grid straps on m8 and m9 need a resistance, or the drop analysis stops (PSM-0021)" \
+        "set_layer_rc -layer M8 -resistance 8.4E-03" \
+        "set_layer_rc -layer M9 -resistance 8.9E-03" \
+        $signal_rc \
+        "# clock nets are estimated on m5, whose resistance is well below the platform's clock wire" \
+        "set_wire_rc -clock -layer M5"] \
+]
+
+write_lines $out/setup.tcl [list \
+    $banner \
+    "source $out/tech.tcl" \
+    "source $out/cells.tcl" \
+    "source $platform/liberty_suppressions.tcl" \
+    "" \
+    "read_lef \$::kit(tech_lef)" \
+    "foreach lef \[concat \$::kit(cell_lefs) \$::kit(macro_lefs)\] {" \
+    "    read_lef \$lef" \
+    "}" \
+    "" \
+    "# the slow and fast corners unless the caller names others" \
+    "if {!\[info exists ::kit_corners\]} {" \
+    "    set ::kit_corners {ss ff}" \
+    "}" \
+    "define_corners {*}\$::kit_corners" \
+    "foreach corner \$::kit_corners {" \
+    "    foreach lib \$::kit(libs,\$corner) {" \
+    "        read_liberty -corner \$corner \$lib" \
+    "    }" \
+    "}" \
+]
+
+write_lines $out/tracks.tcl [concat [list $banner] $track_lines]
+
+write_lines $out/kit.mk [list \
+    $banner \
+    "KIT_PLATFORM := $platform" \
+    "KIT_TECH_LEF := $tech_lef" \
+    "KIT_CELL_LEFS := $cell_lefs" \
+    "KIT_MACRO_LEFS := $macro_lefs" \
+    "KIT_MACRO_LIBS := $macro_libs" \
+    "KIT_LIBS_SS := [concat $libs(SS) $macro_libs]" \
+    "KIT_LIBS_TT := [concat $libs(TT) $macro_libs]" \
+    "KIT_LIBS_FF := [concat $libs(FF) $macro_libs]" \
+    "KIT_SYNTH_DONT_USE := $synth_dont_use" \
+    "KIT_CLOCK_GATE := $clock_gate" \
+]
+
+puts "kit: [llength $lib_cells] cells, [llength $barred] barred after synthesis, [llength $setup_cells] slvt cells for setup repair, written to $out"
