@@ -235,13 +235,13 @@ A transfer that passes its checks is carried to the core and performed in one sl
 #. For OKAY, one last cycle with ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0, with the read data on ``ahb_hrdata`` for a read.
 #. For ERROR, one cycle with ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then one with ``ahb_hreadyout`` 1 and ``ahb_hresp`` 1.
 
-The number of wait cycles depends on the phase of the two clocks and on the slots that admissions take, so the testbench must accept any number. Every transfer ends within 32 ``hclk`` cycles of its address phase, provided that ``hresetn`` stays high and the ingress pipeline keeps to one request every other cycle. Write data is taken from ``ahb_hwdata`` in the first data-phase cycle. The next address phase is sampled at the end of the last data-phase cycle.
+The number of wait cycles depends on the phase of the two clocks and on the slots that admissions take, so the testbench must accept any number. The access takes its slot between 2 and 6 ``clk`` edges after the ``hclk`` edge that ends the first data-phase cycle, counting the edge at which its stage A begins. Within that window the order of the access against admissions and releases is free, and the testbench accepts each order. Every transfer ends within 32 ``hclk`` cycles of its address phase, provided that ``hresetn`` stays high and the ingress pipeline keeps to one request every other cycle. Write data is taken from ``ahb_hwdata`` in the first data-phase cycle. The next address phase is sampled at the end of the last data-phase cycle.
 
 A transfer gets ERROR and changes nothing when any of the following holds. An ERROR may follow wait cycles, as an OKAY does.
 
 #. ``ahb_hsize`` is not 3'b010, ``ahb_hburst`` is not SINGLE or ``ahb_haddr[1:0]`` is not zero.
-#. The address is unmapped (see `Registers`_), or a write goes to a read-only register.
-#. The core is in reset or initialising when the transfer starts, or ``rst_n`` is asserted while it waits.
+#. The address is unmapped (see `Registers`_), or a write goes to a read-only register. Such a transfer still takes a slot, which changes nothing.
+#. The core is in reset or initialising when the transfer starts, or ``rst_n`` is asserted while it waits. The ready state reaches ``hclk`` through a two-flop synchroniser, so a transfer that starts within 10 ``clk`` cycles after initialisation ends may still get ERROR.
 #. A profile write names a pool at or above ``SERVICE_POOLS``, or changes the pool field while the entry's shared use is nonzero.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` and ``ahb_hrdata`` are 0, and no address phase is sampled.

@@ -76,20 +76,20 @@ The edges of one slot are numbered from the edge at which its stage A begins. Fo
      - Work
    * - A
      - 0 to 1
-     - Slot choice. Read addresses of all 18 macros, which sample them at edge 1.
+     - Slot choice. Read addresses of all 18 macros, which sample them at edge 1. The port limits and the XOFF flop of the slot's priority group are read.
    * - R
      - 1 to 2
-     - Macro read data, bank multiplexers into each level's forwarding adder input register. Profile fields select the pool thresholds. Each limit less the cell count is formed with its borrow. Forwarding of the two oldest writes in flight may be merged here.
+     - Macro read data and bank multiplexers. The writes of slots n-2 and n-3 are merged with the read data. Profile fields select the pool thresholds. Every limit check is evaluated here twice over: against the merged entry, and against each new value that slot n-1, then in stage X, can write to the same entry.
    * - X
      - 2 to 3
-     - Forwarding of the youngest write in flight, limit checks, decision, new counter values and the next XOFF of the slot's priority group. Write-back and decision registers load at edge 3.
+     - Forwarding of slot n-1. Its registered charge selects the results of the limit checks, which give the decision, the new counter values and the next XOFF of the slot's priority group. Write-back and decision registers load at edge 3.
    * - W
      - 3 to 4
      - Counter macros are written at edge 4 (with mask at the headroom level). Watermarks, pool uses and PFC flops load at edge 4, and so does the decision output register at the west edge.
 
 The ingress pipeline samples the decision at edge 5. The decision latency is therefore exactly 5 cycles for every request, admitted, dropped or not ready, against the limit of 6 cycles in the requirements.
 
-The hard loop of the block is in stage X. The counter value that slot n writes is the input of slot n+1 one cycle later, and the admit bit of slot n selects that value. The loop runs from the write-back register through the forwarding multiplexer, the limit comparators, the AND of the five levels and the new-value multiplexer back to the write-back register, and it must close in 1,141 ps (1,176 ps less 35 ps of setup uncertainty). The limit minus cell count subtractions are done in stage R, so that stage X only compares. The six-cycle bound leaves no room to pipeline this loop further.
+The hard loop of the block is in stage X. The counter value that slot n writes is the input of slot n+1 one cycle later, and the admit bit of slot n selects that value. The loop runs from the write-back register through the forwarding multiplexer, the limit comparators, the AND of the five levels and the new-value multiplexer back to the write-back register, and it must close in 1,141 ps (1,176 ps less 35 ps of setup uncertainty). Every comparison is made in stage R, against each value that slot n-1 can leave, so that stage X only selects. The six-cycle bound leaves no room to pipeline this loop further.
 
 Throughput is one counter update per cycle, sustained. The ingress pipeline issues at most one request every other cycle, and releases take the slots that admissions leave. The testbench's ``workload`` run holds the ingress at that rate and keeps the release FIFO non-empty for at least 4,000 cycles without register traffic, and it reports the update rate (counter updates per cycle, in percent) and the longest decision latency.
 
@@ -829,35 +829,31 @@ Sizing parameter
 
 ``SERVICE_POOLS`` sets the number of service pools. It is planned at 4 and legal from 2 to 8. Each pool adds a size register and two use counts (60 flops), the free space and eight alpha shifts for each use, the threshold selection inputs and the pool check's adders, and its registers in the map. This is the logic that grows with the parameter.
 
-Synthesis is expected near 46,000 cells with ``SERVICE_POOLS`` at 4, against the specification's limit of 92,000 cells. The first synthesis sets the parameter within 2 to 8 to come nearest the estimate, without padding or cutting any function, and the size figures above are corrected from it. The counts in this table are filled from the first synthesis run.
+The requirements estimate about 46,000 cells with ``SERVICE_POOLS`` at 4. The first synthesis of the whole RTL (commit feb49d4, ``make synth SERVICE_POOLS=N``, ORFS synthesis at the WC corner in LVT) gave the counts below. Cells exclude the 18 macros, and logic cells exclude buffers and ties as well. The value 4 comes nearest the estimate, 6% below it, so ``SERVICE_POOLS`` stays at 4 and the planned size is corrected to 43,000 cells. Values 3, 5, 6 and 7 were not synthesized, since the count grows steadily with the parameter.
 
 .. list-table:: Cells at first synthesis per value
    :header-rows: 1
 
    * - ``SERVICE_POOLS``
      - Cells
+     - Logic cells
+     - Flops
      - Standard cell area
    * - 2
-     - not yet run
-     - not yet run
-   * - 3
-     - not yet run
-     - not yet run
+     - 39,432
+     - 36,196
+     - 5,607
+     - 4,830 um2
    * - 4
-     - not yet run
-     - not yet run
-   * - 5
-     - not yet run
-     - not yet run
-   * - 6
-     - not yet run
-     - not yet run
-   * - 7
-     - not yet run
-     - not yet run
+     - 43,086
+     - 39,667
+     - 5,727
+     - 5,236 um2
    * - 8
-     - not yet run
-     - not yet run
+     - 50,760
+     - 46,854
+     - 5,967
+     - 6,024 um2
 
 Limitations
 ===========
