@@ -19,12 +19,12 @@ SIGNOFF_DIR := build/signoff
 # empty takes the rtl default
 SERVICE_POOLS ?=
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth sim bench signoff ci check-floorplan clean FORCE
+.PHONY: all kit synth bench xcheck scan-shift check-slvt signoff ci check-floorplan clean FORCE
 
 all: finish
 
@@ -98,18 +98,6 @@ $(SYNTH_DIR)/bac_report.txt: $(SYNTH_DIR)/.report_inputs
 # layout stages: floorplan, scan, place, cts, route, finish, ci-place
 -include flow/pnr.mk
 
-# simulation
-sim:
-	$(if $(wildcard tb/*.sv),,$(error no testbench in tb/))
-	mkdir -p build/sim
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(call design_field,["bench"]["top"]) \
-	    -Mdir build/sim/obj -o bench $(call design_field,["bench"]["files"]) $(rtl_files) $(wildcard models/*.v)
-	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")' | \
-	while read -r arguments; do \
-	    echo "bench $$arguments"; \
-	    build/sim/obj/bench $$arguments +period_ns=$(call design_field,["clocks"][0]["period_ns"]); \
-	done
-
 bench:
 	$(SIGNOFF) run signoff/bac.toml --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
@@ -122,9 +110,20 @@ signoff: finish
 
 ci:
 	$(SIGNOFF) run signoff/bac.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/ci
+	tests/xcheck.sh
 	$(MAKE) --no-print-directory ci-place
 	$(SIGNOFF) run signoff/bac.toml --early $(CI_ODB) -j $(THREADS) --out $(SIGNOFF_DIR)/early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory scan-shift
+
+xcheck:
+	tests/xcheck.sh
+
+scan-shift: $(PNR_DIR)/3_scan.odb
+	tests/scan_shift.sh $(PNR_DIR)/3_scan.odb $(PNR_DIR)/scan_chains.txt
+
+check-slvt:
+	ODB=$(PNR_DIR)/6_final.odb $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/check_slvt.tcl
 
 check-floorplan: ci-place
 	ODB=$(CI_ODB) $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/check_floorplan.tcl

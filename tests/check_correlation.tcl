@@ -1,0 +1,335 @@
+set rc_limit_pct 10.0
+set slack_limit_ps 25.0
+# a layer with less wire than this gives no stable fit
+set least_nets 20
+set least_wire_um 100.0
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc add {dictionary key amount} {
+  upvar 1 $dictionary values
+  if {[dict exists $values $key]} {
+    set amount [expr {[dict get $values $key] + $amount}]
+  }
+  dict set values $key $amount
+}
+
+proc pct {measured estimate} {
+  return [expr {100.0 * ($estimate - $measured) / $measured}]
+}
+
+# least squares fit of net totals to lengths per layer and via counts
+proc solve {rows columns} {
+  set size [llength $columns]
+  for {set i 0} {$i < $size} {incr i} {
+    for {set j 0} {$j <= $size} {incr j} {
+      set matrix($i,$j) 0.0
+    }
+  }
+  foreach row $rows {
+    lassign $row amounts total
+    set values [lmap column $columns {expr {[dict exists $amounts $column] ? [dict get $amounts $column] : 0.0}}]
+    for {set i 0} {$i < $size} {incr i} {
+      set value [lindex $values $i]
+      if {$value == 0.0} {
+        continue
+      }
+      for {set j 0} {$j < $size} {incr j} {
+        set matrix($i,$j) [expr {$matrix($i,$j) + $value * [lindex $values $j]}]
+      }
+      set matrix($i,$size) [expr {$matrix($i,$size) + $value * $total}]
+    }
+  }
+  for {set i 0} {$i < $size} {incr i} {
+    set pivot $i
+    for {set k [expr {$i + 1}]} {$k < $size} {incr k} {
+      if {abs($matrix($k,$i)) > abs($matrix($pivot,$i))} {
+        set pivot $k
+      }
+    }
+    if {abs($matrix($pivot,$i)) < 1e-12} {
+      error "no solution for [lindex $columns $i]"
+    }
+    for {set j 0} {$j <= $size} {incr j} {
+      set swap $matrix($i,$j)
+      set matrix($i,$j) $matrix($pivot,$j)
+      set matrix($pivot,$j) $swap
+    }
+    for {set k 0} {$k < $size} {incr k} {
+      if {$k == $i} {
+        continue
+      }
+      set factor [expr {$matrix($k,$i) / $matrix($i,$i)}]
+      for {set j $i} {$j <= $size} {incr j} {
+        set matrix($k,$j) [expr {$matrix($k,$j) - $factor * $matrix($i,$j)}]
+      }
+    }
+  }
+  set solution [dict create]
+  for {set i 0} {$i < $size} {incr i} {
+    dict set solution [lindex $columns $i] [expr {$matrix($i,$size) / $matrix($i,$i)}]
+  }
+  return $solution
+}
+
+# share of the spread of net totals that the fit explains
+proc explained {rows solution} {
+  set count 0
+  set sum 0.0
+  foreach row $rows {
+    set sum [expr {$sum + [lindex $row 1]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set spread 0.0
+  set residual 0.0
+  foreach row $rows {
+    lassign $row amounts total
+    set fitted 0.0
+    dict for {column value} $amounts {
+      if {[dict exists $solution $column]} {
+        set fitted [expr {$fitted + $value * [dict get $solution $column]}]
+      }
+    }
+    set spread [expr {$spread + ($total - $mean) ** 2}]
+    set residual [expr {$residual + ($total - $fitted) ** 2}]
+  }
+  return [expr {100.0 * (1.0 - $residual / $spread)}]
+}
+
+foreach variable {ODB GRT_REPORT SIGNOFF_REPORT} {
+  if {![info exists ::env($variable)]} {
+    set ::env($variable) ""
+  }
+}
+if {![file exists build/kit/tech.tcl]} {
+  puts "FAIL build/kit/tech.tcl is missing: run make kit"
+  exit 1
+}
+source build/kit/tech.tcl
+set rules $::kit(platform)/rcx_patterns.rules
+set output_dir [expr {[info exists ::env(CORRELATION_DIR)] ? $::env(CORRELATION_DIR) : "build/correlation"}]
+file mkdir $output_dir
+
+# pre-route rc per layer
+# set_layer_rc takes liberty units, kohm and fF per um on this kit
+set layers {M2 M3 M4 M5 M6 M7}
+set rc [expr {[info exists ::env(RC)] ? $::env(RC) : $::kit(rc)}]
+set rc_file [open $rc]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set estimate(r,$layer) [expr {$resistance * 1000.0}]
+    set estimate(c,$layer) $capacitance
+  }
+}
+close $rc_file
+foreach layer $layers {
+  if {![info exists estimate(r,$layer)]} {
+    fail "$rc sets no resistance and capacitance for $layer"
+  }
+}
+
+if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
+  fail "no routed database: set ODB"
+} elseif {![file exists $rules]} {
+  fail "no extraction rules at $rules"
+} else {
+  read_db $::env(ODB)
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+  # extraction
+  set spef $output_dir/[$block getName].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+
+  # routed length per layer and vias per cut, for each signal net
+  # clock nets with a non-default rule are left out, because their spacing is not the signal estimate's
+  set decoder [odb::dbWireDecoder]
+  set geometry [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || $wire eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set amounts [dict create]
+    set layer ""
+    set previous ""
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne ""} {
+          set length [expr {(abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])) / $micron}]
+          add amounts $layer $length
+        }
+        set previous $point
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        add amounts V[[$via getBottomLayer] getRoutingLevel] 1
+        set layer [[$decoder getLayer] getName]
+      }
+    }
+    dict set geometry [string map {\\ ""} [$net getName]] $amounts
+  }
+
+  # net totals from the spef
+  set names [dict create]
+  set totals [dict create]
+  set spef_file [open $spef]
+  set section ""
+  set net ""
+  array set scale {PF 1000.0 FF 1.0 OHM 1.0 KOHM 1000.0}
+  set c_scale ""
+  set r_scale ""
+  while {[gets $spef_file line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 (\S+)} $line -> unit]} {
+      set c_scale [expr {[info exists scale($unit)] ? $scale($unit) : ""}]
+    } elseif {[regexp {^\*R_UNIT 1 (\S+)} $line -> unit]} {
+      set r_scale [expr {[info exists scale($unit)] ? $scale($unit) : ""}]
+    } elseif {[regexp {^\*NAME_MAP} $line]} {
+      set section names
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> key capacitance]} {
+      set net [string map {\\ ""} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+      if {$c_scale eq "" || $r_scale eq ""} {
+        error "$spef gives no capacitance or resistance unit that this script reads"
+      }
+      dict set totals $net [list [expr {$capacitance * $c_scale}] 0.0]
+      set section net
+    } elseif {[regexp {^\*RES} $line]} {
+      set section res
+    } elseif {[regexp {^\*(CAP|CONN|END)} $line]} {
+      set section net
+    } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+      dict set names $key $name
+    } elseif {$section eq "res" && [regexp {^[0-9]+ \S+ \S+ (\S+)} $line -> resistance]} {
+      lassign [dict get $totals $net] capacitance total
+      dict set totals $net [list $capacitance [expr {$total + $resistance * $r_scale}]]
+    }
+  }
+  close $spef_file
+
+  set r_rows {}
+  set c_rows {}
+  set unmatched 0
+  set used [dict create]
+  set wire_um [dict create]
+  dict for {net amounts} $geometry {
+    if {![dict exists $totals $net]} {
+      incr unmatched
+      continue
+    }
+    lassign [dict get $totals $net] capacitance resistance
+    set lengths [dict filter $amounts key M*]
+    lappend r_rows [list $amounts $resistance]
+    lappend c_rows [list $lengths $capacitance]
+    dict for {layer length} $lengths {
+      add used $layer 1
+      add wire_um $layer $length
+    }
+  }
+  if {$unmatched > 0} {
+    fail "$unmatched routed nets have no entry in $spef"
+  }
+
+  set r_columns {}
+  set c_columns {}
+  foreach row $r_rows {
+    lappend r_columns {*}[dict keys [lindex $row 0]]
+  }
+  set r_columns [lsort -unique $r_columns]
+  set c_columns [lsearch -all -inline $r_columns M*]
+  if {[catch {
+    set r_fit [solve $r_rows $r_columns]
+    set c_fit [solve $c_rows $c_columns]
+  } message]} {
+    fail "the per-layer fit failed: $message"
+  } else {
+    puts [format "%d signal nets from %s, extracted with %s" [llength $r_rows] $::env(ODB) [file tail $rules]]
+    puts [format "the fit explains %.2f%% of the spread of net resistance and %.2f%% of net capacitance" \
+      [explained $r_rows $r_fit] [explained $c_rows $c_fit]]
+    puts ""
+    puts [format "%-6s %6s %9s  %9s %9s %7s  %9s %9s %7s  %s" layer nets wire_um \
+      r_ohm_um r_extract r_diff c_ff_um c_extract c_diff result]
+    foreach layer $layers {
+      set nets [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
+      set wire [expr {[dict exists $wire_um $layer] ? [dict get $wire_um $layer] : 0.0}]
+      if {$nets < $least_nets || $wire < $least_wire_um} {
+        puts [format "%-6s %6d %9.1f  %9.2f %9s %7s  %9.4f %9s %7s  %s" $layer $nets $wire $estimate(r,$layer) - - $estimate(c,$layer) - - miss]
+        fail [format "%s carries %d nets and %.1f um, too little to measure (%d nets and %.0f um at least)" $layer $nets $wire $least_nets $least_wire_um]
+        continue
+      }
+      set r_extract [dict get $r_fit $layer]
+      set c_extract [dict get $c_fit $layer]
+      set r_diff [pct $r_extract $estimate(r,$layer)]
+      set c_diff [pct $c_extract $estimate(c,$layer)]
+      set result [expr {abs($r_diff) <= $rc_limit_pct && abs($c_diff) <= $rc_limit_pct ? "ok" : "miss"}]
+      puts [format "%-6s %6d %9.1f  %9.2f %9.2f %+6.1f%%  %9.4f %9.4f %+6.1f%%  %s" $layer $nets $wire \
+        $estimate(r,$layer) $r_extract $r_diff $estimate(c,$layer) $c_extract $c_diff $result]
+      if {$result ne "ok"} {
+        fail [format "%s pre-route R %+.1f%% and C %+.1f%% against extraction, limit %.0f%%" $layer $r_diff $c_diff $rc_limit_pct]
+      }
+    }
+    set vias [lsearch -all -inline $r_columns V*]
+    puts ""
+    puts "via resistance from the fit, ohm: [join [lmap via $vias {format "%s %.2f" $via [dict get $r_fit $via]}] {, }]"
+  }
+}
+
+# global route against sign-off
+puts ""
+set grt_slack ""
+if {$::env(GRT_REPORT) eq "" || ![file exists $::env(GRT_REPORT)]} {
+  fail "no global-route report: set GRT_REPORT"
+} else {
+  set report [open $::env(GRT_REPORT)]
+  foreach line [split [read $report] \n] {
+    regexp {^worst slack max (\S+)$} $line -> grt_slack
+  }
+  close $report
+  if {![string is double -strict $grt_slack]} {
+    fail "$::env(GRT_REPORT) has no line 'worst slack max VALUE'"
+    set grt_slack ""
+  }
+}
+set signoff_slack ""
+if {$::env(SIGNOFF_REPORT) eq "" || ![file exists $::env(SIGNOFF_REPORT)]} {
+  fail "no sign-off report: set SIGNOFF_REPORT to its report.json"
+} else {
+  set report [open $::env(SIGNOFF_REPORT)]
+  set text [read $report]
+  close $report
+  if {![regexp {"setup_slack_ns": (-?[0-9.eE+-]+)} $text -> signoff_slack] || ![string is double -strict $signoff_slack]} {
+    fail "$::env(SIGNOFF_REPORT) gives no figure setup_slack_ns"
+    set signoff_slack ""
+  }
+}
+if {$grt_slack ne "" && $signoff_slack ne ""} {
+  # the flow reports in ps, like the kit's liberty, and sign-off in ns
+  set signoff_ps [expr {$signoff_slack * 1000.0}]
+  set difference [expr {$grt_slack - $signoff_ps}]
+  set result [expr {abs($difference) <= $slack_limit_ps ? "ok" : "miss"}]
+  puts [format "%-28s %10s" "worst setup slack" ps]
+  puts [format "%-28s %10.1f" "global route" $grt_slack]
+  puts [format "%-28s %10.1f" "sign-off" $signoff_ps]
+  puts [format "%-28s %+10.1f  %s (limit %.0f)" "difference" $difference $result $slack_limit_ps]
+  if {$result ne "ok"} {
+    fail [format "global-route slack is %+.1f ps from sign-off, limit %.0f ps" $difference $slack_limit_ps]
+  }
+}
+
+puts ""
+if {$failures > 0} {
+  puts "CORRELATION FAIL: $failures misses"
+  exit 1
+}
+puts "CORRELATION PASS"
