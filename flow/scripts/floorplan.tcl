@@ -1,0 +1,227 @@
+source build/kit/setup.tcl
+set_thread_count 4
+
+read_verilog $::env(NETLIST)
+link_design bac
+source $::kit(rc)
+set_dont_use $::kit(dont_use)
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# core size
+# flops are counted as the scan flops that replace them after the floorplan
+set scan_area [dict create]
+foreach {flop scan} $::kit(scan_pairs) {
+  set master [[ord::get_db] findMaster $scan]
+  dict set scan_area $flop [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set flop_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[dict exists $scan_area [$master getName]]} {
+    incr flops
+    set flop_area [expr {$flop_area + $area}]
+    set cell_area [expr {$cell_area + [dict get $scan_area [$master getName]]}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$flops == 0} {
+  utl::error FLW 1 "the netlist holds no DFFHQN flops to size the core with"
+}
+
+set utilisation 0.52
+set margin 1.08
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::kit(site)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_target [expr {($cell_area + $macro_area) / $utilisation}]
+
+# die is 3:2 with the west edge long: (w - 2m)(1.5w - 2m) = core area
+set die_width [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_target)) / 3.0}]
+set die_width [snap_up $die_width [expr {2 * $site_width}]]
+while 1 {
+  set die_height [expr {1.5 * $die_width}]
+  set core_width [snap_down [expr {$die_width - 2 * $margin}] $site_width]
+  set core_height [snap_down [expr {$die_height - 2 * $margin}] $row_height]
+  set core_area [expr {$core_width * $core_height}]
+  if {$core_area >= $core_target} {
+    break
+  }
+  set die_width [expr {$die_width + 2 * $site_width}]
+}
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+puts [format "core size: %d flops, %.1f um2 as synthesized, counted as scan flops" $flops $flop_area]
+puts [format "core size: cells %.1f um2 + macros %.1f um2 = %.1f um2, / %.2f = %.1f um2" \
+  $cell_area $macro_area [expr {$cell_area + $macro_area}] $utilisation $core_target]
+puts [format "core size: die %.3f x %.3f um (3:2), core %.3f x %.3f um = %.1f um2, utilisation %.2f%%" \
+  $die_width $die_height $core_width $core_height $core_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+initialize_floorplan -site $::kit(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::kit(tracks)
+set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(clock_layers) -]
+
+# macro columns
+# each column lists its macros north to south; I1 and E1 are mirrored so that their pins face east
+set columns {
+  {I1 MY {u_iport.u_bank0 u_pg.u_bank0 u_pg.u_bank1 u_pg.u_bank2 u_pg.u_bank3}}
+  {I2 R0 {u_headroom.u_bank0 u_headroom.u_bank1 u_headroom.u_bank2 u_headroom.u_bank3 u_profiles.u_pg_profile1}}
+  {E1 MY {u_eport.u_bank0 u_queue.u_bank0 u_queue.u_bank1 u_queue.u_bank2 u_queue.u_bank3}}
+  {E2 R0 {u_profiles.u_queue_profile0 u_profiles.u_queue_profile1 u_profiles.u_pg_profile0}}
+}
+# I1 and I2 face across the ingress channel, E1 and E2 across the egress channel,
+# and I2 and E1 stand back to back
+set gaps {25.0 0.54 25.0}
+set halo_x 2.16
+set halo_y 1.08
+set pfc_strip 8.0
+set west_keepout 15.0
+set east_band_min 10.0
+set m4_pitch 0.048
+
+proc find_macro {path} {
+  set pattern "^[string map {. {[./]}} $path]\[./\]u_macro\$"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 2 "expected one macro under $path, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+set placed {}
+set column_width 0.0
+foreach column $columns {
+  set width 0.0
+  foreach path [lindex $column 2] {
+    set inst [find_macro $path]
+    lappend placed $inst
+    set width [expr {max($width, [um [[$inst getMaster] getWidth]])}]
+  }
+  set column_width [expr {$column_width + $width}]
+}
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+if {$macros != [llength $placed]} {
+  utl::error FLW 3 "the column table places [llength $placed] of $macros macros"
+}
+
+# the spare width is split between the west band and the release fifo in the east
+set spare [expr {$core_width - $column_width - [tcl::mathop::+ {*}$gaps]}]
+set west_band [snap_up [expr {max($west_keepout + $halo_x, $spare / 2.0)}] $site_width]
+set east_band [expr {$spare - $west_band}]
+puts [format "columns: %.2f um of macros, channels %s, west band %.2f um, east band %.2f um" \
+  $column_width $gaps $west_band $east_band]
+if {$east_band < $east_band_min} {
+  utl::error FLW 4 [format "east band %.2f um is under %.1f um" $east_band $east_band_min]
+}
+
+# macro y on the m4 pitch puts every sram pin on an m4 track
+set column_top [snap_down [expr {$core_y1 - $pfc_strip - $halo_y}] $m4_pitch]
+set x [expr {$core_x0 + $west_band}]
+set locations {}
+foreach column $columns gap [concat $gaps 0] {
+  lassign $column name orient paths
+  set top $column_top
+  set width 0.0
+  foreach path $paths {
+    set inst [find_macro $path]
+    set master [$inst getMaster]
+    set y [snap_down [expr {$top - [um [$master getHeight]]}] $m4_pitch]
+    lappend locations $inst $orient $x $y
+    set top $y
+    set width [expr {max($width, [um [$master getWidth]])}]
+  }
+  set height [expr {$column_top - $top}]
+  set need [expr {$height + 2 * $halo_y + $pfc_strip}]
+  puts [format "column %s: x %.3f, %d macros, %.3f um tall, with halo and strip %.3f of %.3f um" \
+    $name $x [llength $paths] $height $need $core_height]
+  if {$need > $core_height} {
+    utl::error FLW 5 [format "column %s needs %.3f um, the core is %.3f um tall" $name $need $core_height]
+  }
+  set x [expr {$core_x0 + [snap_up [expr {$x + $width + $gap - $core_x0}] $site_width]}]
+}
+
+foreach {inst orient x y} $locations {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+foreach inst $placed {
+  set box [$inst getBBox]
+  puts [format "  %-34s %-20s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# pins
+# the pfc bus is spread evenly over the north edge in bit order, on m5 tracks
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_offset [um [lindex $m5_tracks 0]]
+set m5_pitch [um [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+set pfc_bits [llength [get_ports pfc_xoff*]]
+for {set bit 0} {$bit < $pfc_bits} {incr bit} {
+  set x [expr {$core_x0 + ($bit + 0.5) * $core_width / $pfc_bits}]
+  set x [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+  place_pin -pin_name "pfc_xoff\[$bit\]" -layer M5 -location [list $x [expr {$die_height - 0.042}]] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+}
+
+set_io_pin_constraint -pin_names [get_ports adm_*] \
+  -region left:[expr {0.35 * $die_height}]-[expr {0.70 * $die_height}]
+set_io_pin_constraint -pin_names [get_ports rel_*] \
+  -region right:[expr {0.35 * $die_height}]-[expr {0.65 * $die_height}]
+set_io_pin_constraint -pin_names [get_ports ahb_*] \
+  -region bottom:[expr {$core_x0 + 2.0}]-[expr {0.42 * $die_width}]
+set_io_pin_constraint -pin_names [get_ports {clk hclk}] \
+  -region bottom:[expr {0.5 * $die_width - 1.0}]-[expr {0.5 * $die_width + 1.0}]
+set_io_pin_constraint -pin_names [get_ports {rst_n hresetn scan_en test_mode scan_in* scan_out*}] \
+  -region bottom:[expr {0.55 * $die_width}]-[expr {$die_width - $core_x0 - 2.0}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# taps
+tapcell -distance $::kit(tap_distance) \
+  -tapcell_master $::kit(tap_cell) \
+  -endcap_master $::kit(tap_cell) \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+file mkdir build/pnr
+write_db build/pnr/2_floorplan.odb

@@ -1,0 +1,67 @@
+source build/kit/setup.tcl
+set_thread_count 4
+read_db build/pnr/3_scan.odb
+source $::kit(rc)
+set_dont_use $::kit(dont_use)
+read_sdc constraints/bac_flow.sdc
+
+# global placement
+# the scan stage placed the cells once to order the chains; this pass is timing
+# and routability driven
+set density 0.6
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+
+# electrical repair
+# Synthesis buffers are removed first. Left in place, repair_design strings long
+# single-fanout chains along the spread loads of wide nets (the pfc enables
+# reached 80 buffers), while gain buffering builds a tree for each such net.
+# One tie cell drives the constant write masks of ten macros, so every tie is split.
+remove_buffers
+repair_tie_fanout [join $::kit(tie_hi) /]
+repair_tie_fanout [join $::kit(tie_lo) /]
+buffer_ports -inputs -outputs -buffer_cell $::kit(port_buffer)
+repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair
+# slvt cells are freed for this step alone; the margin covers the gap between the
+# placement estimate and extraction until the correlation record gives a figure
+set setup_margin 25
+unset_dont_use $::kit(setup_cells)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set_dont_use $::kit(setup_cells)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+proc count_cells {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+report_design_area
+set cells [expr {[llength [[ord::get_db_block] getInsts]] - [count_cells TAPCELL*]}]
+set slvt [count_cells *_ASAP7_75t_SL]
+puts [format "place: %d cells, %d slvt (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+
+write_db build/pnr/4_place.odb
+
+# picture
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  build/pnr/4_place.png
