@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner unless the row says otherwise, with the flow SDC (``constraints/bac_flow.sdc``), ideal clocks before the clock tree, 5% derates and 10% on the macros. Hold is at the FF corner. Area is standard-cell area. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist (RTL commit)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - synth-1
+     - feb49d4, 2, 4 and 8 pools
+     - synthesis
+     - +215 (4 pools, no wires)
+     - 0
+     - -15 (SS, no tree)
+     - \-
+     - \-
+     - 5,236 um2 (4 pools)
+     - `synth-1.rst`
+   * - place-1
+     - an earlier RTL, 39,397 cells
+     - placement
+     - +22.9
+     - 0
+     - -4.2
+     - \-
+     - \-
+     - 11,458 um2
+     - `place-1.rst`
+   * - cts-1
+     - as place-1
+     - clock tree
+     - -106
+     - -15,700
+     - +10
+     - \-
+     - \-
+     - 12,078 um2
+     - `cts-1.rst`
+   * - place-2
+     - feb49d4, 4 pools, 43,086 cells
+     - placement
+     - +25.1
+     - 0
+     - -4.9
+     - \-
+     - \-
+     - 11,906 um2
+     - `place-2.rst`

@@ -1,0 +1,54 @@
+# saddleback-bac
+
+saddleback-bac is the shared-buffer admission and occupancy accounting block of one traffic-manager partition of a data-center switch. It admits or drops every packet from the ingress pipeline within five cycles, keeps the occupancy of 512 queues, 512 priority groups with their headroom, 64 ingress and 64 egress ports and the service pools, raises PFC XOFF for each priority group, credits the releases of the queue manager, and gives software its profiles and counts over AHB-Lite. It is built flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 18 SRAM macros.
+
+<img src="runs/place.png" width="240" alt="placed block: four macro columns, PFC strip along the north edge">
+
+The picture is the placed database of run place-2 (west edge on the left, 119.0 x 178.5 um).
+
+**Status: not signed off.** The design is placed with setup met at SS with ideal clocks. The clock tree, routing, GDS and the full sign-off run are the next work, and every known miss stands in `signoff/pending`.
+
+## Targets
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns) at SS | setup WNS +25.1 ps, TNS 0, ideal clocks, after placement | place-2, feb49d4 |
+| Counter updates per cycle | 100% | 100.0% | bench workload, feb49d4 |
+| Decision latency | at most 6 cycles | 5 cycles | bench workload, feb49d4 |
+| Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,086 | synth-1, feb49d4 |
+| Macro area | 5,050 to 5,062 um2 | 5,056.1 um2 | place-2, feb49d4 |
+| Starting utilisation | 52% | 51.98% | place-2, feb49d4 |
+| Outline | 3:2, west edge long | 119.016 x 178.524 um die | place-2, feb49d4 |
+| SLVT share | at most 25% of cells | 0.16% after placement | place-2, feb49d4 |
+| Static IR drop | 2.5% per rail | estimate only, 11.0 mV of 15.75 mV at the worst macro | grid script estimate, not measured |
+| Hold | 8 ps at SS and FF | not yet measured after the clock tree of this netlist | |
+| Pre-route RC against extraction | within 10%, M2 to M7 | not yet measured on the block | |
+| Global-route WNS against sign-off WNS | within 25 ps | not yet measured | |
+
+The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `bac` |
+| `models/` | behavioural models of the three macros, with the LEF's pin names |
+| `tb/` | reference model and self-checking testbench, and the four-state check's bench |
+| `constraints/` | SDC by mode (`bac_func.sdc`, `bac_shift.sdc`) and the flow's own SDC |
+| `flow/` | kit generator, synthesis configuration and the layout stages |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `tests/` | the project's own checks |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table and run records |
+
+## Building and testing
+
+The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys, Verilator, Icarus Verilog and KLayout, all as installed. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the four-state check, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
+| `make synth`, `make place` | synthesis and the layout stages up to placement |
+| `make signoff` | every stage to GDS, then `signoff run signoff/bac.toml` and the own checks |
+
+Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
