@@ -2,9 +2,13 @@ include = "signoff/bac.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database judged: the finished one, or an earlier stage while working (-D stage=4_place)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/bac.v"
-odb = "build/pnr/6_final.odb"
+odb = "build/pnr/$stage.odb"
 gds = "build/pnr/6_final.gds"
 
 # modes
@@ -36,11 +40,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
 
-# unused bus qualifiers
+# unused bus qualifiers and reserved fields
 [[allow]]
 what = "unread_input"
 names = ["ahb_hprot", "ahb_hmastlock"]
 reason = "the register slave gives every transfer the same response whatever its protection and lock attributes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ is taken as NONSEQ and BUSY as IDLE, so only bit 1 of the transfer type is read"
+
+[[allow]]
+what = "unread_input"
+names = ["adm_req_data[35]", "adm_req_data[36]", "adm_req_data[37]", "adm_req_data[38]", "adm_req_data[39]", "rel_data[28]", "rel_data[29]"]
+reason = "reserved bits of the request and release formats, ignored by the specification"
+
+# clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["ready", "u_bridge.acknowledge_toggle", "u_bridge.request_toggle"]
+reason = "the core's ready state and the bridge's request and acknowledge toggles, each through a bac_sync pair"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_bridge.u_core_reset_sync.first_stage"]
+reason = "rst_n reaches the hclk side only through three plain flops, which synchronise its assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "profile_write_data"]
+reason = "the access held by the hclk side from its request toggle until the acknowledge returns; the core reads it only after the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_rdata", "u_bridge.response_error"]
+reason = "the response held by the clk side from its acknowledge toggle until the next request; the slave reads it only after the synchronised toggle"
 
 # resets: half a period from the partition's reset distribution, so that every flop leaves reset at one edge
 [[timing.port]]
