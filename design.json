@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=init",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -154,6 +154,8 @@ module bac_tb;
   int decisions_seen = 0;
   bit [15:0] last_decision = 0;
   longint last_decision_edge = 0;
+  bit log_decisions = 0;
+  bit [15:0] decision_log[$];
   bit keep_admitted = 0;
 
   // workload window
@@ -265,6 +267,9 @@ module bac_tb;
       decisions_seen++;
       last_decision = adm_dec_data;
       last_decision_edge = clk_edge;
+      if (log_decisions) begin
+        decision_log.push_back(adm_dec_data);
+      end
       if (sent.size() == 0) begin
         fail($sformatf("clk edge %0d: decision without a request", clk_edge));
       end else begin
@@ -1100,6 +1105,33 @@ module bac_tb;
     idle(8);
     expect_that(pfc_xoff[14] === 1'b0, "last release of pg 14 clears xoff");
 
+    // one cell of headroom minimum left by a release holds xoff through the release of every shared cell
+    // one to four slots later
+    set_pool_size(3, 30);
+    set_pg_profile(15, pg_profile_word(0, 100, 0, 4, 3));
+    idle(4);
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      bit [29:0] shared_entry;
+      bit [29:0] headroom_entry;
+      decide(request(++tag, 1, 7, 8, 20, 0), d);
+      expect_that(d[8] && d[10:9] == 1, "pg 15 holds 20 shared cells");
+      shared_entry = admitted.pop_back();
+      decide(request(++tag, 1, 7, 8, 11, 0), d);
+      expect_that(d[8] && d[10:9] == 2 && d[15], "pg 15 paused with 11 cells of headroom minimum");
+      headroom_entry = admitted.pop_back();
+      decide(request(++tag, 1, 7, 8, 1, 0), d);
+      entry = admitted.pop_back();
+      send_release(headroom_entry);
+      idle(spacing - 1);
+      send_release(shared_entry);
+      idle(8);
+      expect_that(models[0].xoff[15] && pfc_xoff[15] === 1'b1,
+                  $sformatf("one headroom cell holds xoff with the shared release %0d slots later", spacing));
+      send_release(entry);
+      idle(8);
+      expect_that(pfc_xoff[15] === 1'b0, "last release of pg 15 clears xoff");
+    end
+
     foreach (filler[k]) begin
       send_release(filler[k]);
     end
@@ -1600,6 +1632,15 @@ module bac_tb;
     wait_decisions();
   endtask
 
+  task automatic single_saturation(bit [29:0] entry, string level);
+    bit [31:0] value;
+    send_release(entry);
+    wait_fifo_empty();
+    read_register(16'h1400, value);
+    expect_that(value[2], {"count saturation of the ", level, " alone"});
+    clear_status();
+  endtask
+
   task automatic test_registers();
     bit [15:0] d;
     bit [31:0] value;
@@ -1733,6 +1774,17 @@ module bac_tb;
     touch_register(16'h1400);
     write_register(16'h1400, 32'h8);
     touch_register(16'h1400);
+
+    // count saturation at one level alone: the headroom, then a queue and a pg beside fuller ones on their ports
+    set_pg_profile(48, pg_profile_word(100, 0, 0, 0, 0));
+    set_queue_profile(48, queue_profile_word(100, 0, 0, 0, 0));
+    decide(request(2, 6, 0, 48, 10, 0), d);
+    expect_that(d[8] && d[10:9] == 0 && !d[11], "pg 48 and queue 48 hold 10 minimum cells");
+    admitted.delete();
+    clear_status();
+    single_saturation({2'b00, 1'b0, 2'd2, 7'd5, 9'd48, 3'd0, 6'd6}, "headroom");
+    single_saturation({2'b00, 1'b0, 2'd0, 7'd3, 9'd49, 3'd0, 6'd6}, "queue");
+    single_saturation({2'b00, 1'b0, 2'd0, 7'd2, 9'd48, 3'd1, 6'd6}, "pg");
   endtask
   // resets
 
@@ -1795,6 +1847,9 @@ module bac_tb;
 
     start_up();
     configure_traffic();
+    for (int port = 0; port < 64; port++) begin
+      set_port_limits(port, 20'hfffff - port, 20'hffff0 + port % 16);
+    end
     start_traffic();
     keep_admitted = 1;
 
@@ -1811,6 +1866,12 @@ module bac_tb;
     join
     stop_traffic();
     stop_releases();
+
+    // port limits written before the reset read 0
+    for (int port = 0; port < 64; port++) begin
+      touch_register(16'h1000 + 16'(4 * port));
+      touch_register(16'h1100 + 16'(4 * port));
+    end
 
     // first cycle after rst_n: an admission and an AHB transfer
     fork
@@ -2235,6 +2296,278 @@ module bac_tb;
     end
   endtask
 
+  // limits at exact fit, every bank and nearly full pools
+
+  // sends the requests at one spacing and returns their decisions in order
+  task automatic burst(bit [39:0] requests[$], int spacing, output bit [15:0] decisions[$]);
+    decision_log.delete();
+    log_decisions = 1;
+    foreach (requests[k]) begin
+      cycle(1, requests[k]);
+      idle(spacing - 1);
+    end
+    wait_decisions();
+    log_decisions = 0;
+    decisions = decision_log;
+  endtask
+
+  function automatic bit charged(bit [15:0] decision, int ingress, int egress);
+    return decision[8] && decision[10:9] == 2'(ingress) && decision[11] == 1'(egress);
+  endfunction
+
+  function automatic bit dropped(bit [15:0] decision, int reason);
+    return !decision[8] && decision[14:12] == 3'(reason);
+  endfunction
+
+  // a first packet, then one cell over the limit and exactly at it, for the port limits and the guarantees.
+  // The spacing decides whether the later packets see the first one through forwarding or through the macro.
+  task automatic exact_fits();
+    int limits[6] = '{100, 101, 130, 64, 77, 250};
+    int uses[6] = '{2, 7, 5, 1, 30, 124};
+    int spacings[6] = '{2, 5, 1, 3, 2, 5};
+    bit [39:0] requests[$];
+    bit [15:0] d[$];
+
+    set_pool_size(0, 20'hfffff);
+    set_headroom_size(0);
+    for (int k = 0; k < 6; k++) begin
+      int sport = 11 + k;
+      int eport = 27 + k;
+      int limit = limits[k];
+      int used = uses[k];
+      int over = limit - used + 1;
+      int exact = limit - used;
+      string what = $sformatf("limit %0d after %0d cells at spacing %0d", limit, used, spacings[k]);
+
+      set_port_limits(sport, limit, 20'hfffff);
+      set_port_limits(eport, 20'hfffff, limit);
+      set_pg_profile(8 * sport, pg_profile_word(0, 0, 0, 7, 0));
+      set_pg_profile(8 * sport + 1, pg_profile_word(0, 0, 0, 7, 0));
+      set_pg_profile(8 * sport + 3, pg_profile_word(0, limit, 0, 7, 0));
+      set_pg_profile(8 * eport, pg_profile_word(2047, 0, 0, 7, 0));
+      set_pg_profile(8 * eport + 2, pg_profile_word(limit, 0, 0, 7, 0));
+      set_queue_profile(8 * sport, queue_profile_word(65535, 7, 7, 7, 0));
+      set_queue_profile(8 * sport + 1, queue_profile_word(limit, 7, 7, 7, 0));
+      set_queue_profile(8 * eport, queue_profile_word(0, 7, 7, 7, 0));
+      idle(4);
+
+      // ingress port limit
+      requests = '{request(1, sport, 0, 8 * sport, used, 0), request(2, sport, 1, 8 * sport, over, 0),
+                   request(3, sport, 1, 8 * sport, exact, 0)};
+      burst(requests, spacings[k], d);
+      expect_that(charged(d[0], 1, 0) && dropped(d[1], 2) && charged(d[2], 1, 0), {"ingress port ", what});
+
+      // egress port limit
+      requests = '{request(4, eport, 0, 8 * eport, used, 1), request(5, eport, 0, 8 * eport, over, 2),
+                   request(6, eport, 0, 8 * eport, exact, 3)};
+      burst(requests, spacings[k], d);
+      expect_that(charged(d[0], 0, 1) && dropped(d[1], 4) && charged(d[2], 0, 1), {"egress port ", what});
+
+      // pg minimum guarantee
+      requests = '{request(7, eport, 2, 8 * sport, used, 0), request(8, eport, 2, 8 * sport, over, 0),
+                   request(9, eport, 2, 8 * sport, exact, 0)};
+      burst(requests, spacings[k], d);
+      expect_that(charged(d[0], 0, 0) && charged(d[1], 1, 0) && charged(d[2], 0, 0), {"pg minimum ", what});
+
+      // queue minimum guarantee
+      requests = '{request(10, eport, 0, 8 * sport + 1, used, 0), request(11, eport, 0, 8 * sport + 1, over, 0),
+                   request(12, eport, 0, 8 * sport + 1, exact, 0)};
+      burst(requests, spacings[k], d);
+      expect_that(charged(d[0], 0, 0) && charged(d[1], 0, 1) && charged(d[2], 0, 0), {"queue minimum ", what});
+
+      // headroom guarantee, behind a full ingress port
+      requests = '{request(13, sport, 3, 8 * sport, used, 0), request(14, sport, 3, 8 * sport, over, 0),
+                   request(15, sport, 3, 8 * sport, exact, 0)};
+      burst(requests, spacings[k], d);
+      expect_that(charged(d[0], 2, 0) && dropped(d[1], 2) && charged(d[2], 2, 0), {"headroom minimum ", what});
+
+      touch_register(iport_counter(sport, 0));
+      touch_register(eport_counter(eport, 0));
+    end
+    release_all();
+    wait_fifo_empty();
+  endtask
+
+  // thresholds of alpha 2, 4 and 8 just below the pool size, on both sides of every pool
+  task automatic full_pool_thresholds();
+    int alphas[3] = '{5, 6, 7};
+    int sizes[3] = '{1300, 1000, 1000};
+    bit [39:0] requests[$];
+    bit [15:0] d[$];
+
+    set_headroom_size(0);
+    open_ports(40, 2);
+    for (int p = 0; p < POOLS; p++) begin
+      set_queue_profile(8 * 40 + p, queue_profile_word(65535, 0, 0, 0, p));
+      set_pg_profile(8 * 41 + p, pg_profile_word(2047, 0, 0, 0, p));
+    end
+    for (int a = 0; a < 3; a++) begin
+      for (int p = 0; p < POOLS; p++) begin
+        set_pool_size(p, sizes[a]);
+        set_pg_profile(8 * 40 + p, pg_profile_word(0, 200, 0, alphas[a], p));
+        set_queue_profile(8 * 41 + p, queue_profile_word(0, alphas[a], alphas[a], alphas[a], p));
+      end
+      idle(4);
+      for (int p = 0; p < POOLS; p++) begin
+        string what = $sformatf("pool %0d of %0d cells with alpha code %0d", p, sizes[a], alphas[a]);
+
+        // 889 cells fit the threshold and 989 do not
+        requests.delete();
+        for (int k = 0; k < 7; k++) begin
+          requests.push_back(request(k, 40, p, 8 * 40 + p, 127, k % 4));
+        end
+        requests.push_back(request(7, 40, p, 8 * 40 + p, 100, 0));
+        burst(requests, 4, d);
+        expect_that(charged(d[6], 1, 0) && charged(d[7], 2, 0) && d[7][15], {"ingress threshold of ", what});
+
+        requests.delete();
+        for (int k = 0; k < 7; k++) begin
+          requests.push_back(request(k, 41, p, 8 * 41 + p, 127, k % 4));
+        end
+        requests.push_back(request(7, 41, p, 8 * 41 + p, 100, a % 3));
+        burst(requests, 4, d);
+        expect_that(charged(d[6], 0, 1) && dropped(d[7], 3), {"egress threshold of ", what});
+        touch_register(16'h1240 + 16'(4 * p));
+        touch_register(16'h1260 + 16'(4 * p));
+      end
+      release_all();
+      wait_fifo_empty();
+    end
+  endtask
+
+  // every bank of the queue, pg and headroom levels holds one entry at address 42 and one at 85 (headroom words
+  // 21 and 42), with counts that differ between banks, so that a write that lands in the wrong bank or at the
+  // wrong word shows in the read-back. The headroom pool passes 2,048 cells on the way.
+  task automatic bank_entries();
+    int entries[8];
+    bit [15:0] d[$];
+    bit [39:0] requests[$];
+
+    for (int k = 0; k < 8; k++) begin
+      entries[k] = 128 * (k / 2) + (k % 2 ? 85 : 42);
+    end
+    set_pool_size(0, 20'hfffff);
+    set_pool_size(2, 0);
+    set_headroom_size(20'hfffff);
+    foreach (entries[k]) begin
+      set_pg_profile(entries[k], pg_profile_word(60, 100, 0, 4, 2));
+      set_queue_profile(entries[k], queue_profile_word(60000, 4, 4, 4, 0));
+    end
+    idle(4);
+
+    // pg minimum, then headroom minimum with xoff
+    foreach (entries[k]) begin
+      int g = entries[k];
+      requests = '{request(2 * k, g / 8, g % 8, g, 20 + 3 * k, 0), request(2 * k + 1, g / 8, g % 8, g, 45 + k, 1)};
+      burst(requests, 1 + k % 3, d);
+      expect_that(charged(d[0], 0, 0) && charged(d[1], 2, 0) && d[1][15], $sformatf("entry %0d in its bank", g));
+    end
+
+    // headroom shared, 381 cells for each pg
+    for (int round = 0; round < 3; round++) begin
+      requests.delete();
+      foreach (entries[k]) begin
+        int g = entries[k];
+        requests.push_back(request(16 + k, g / 8, g % 8, g, 127, 2));
+      end
+      burst(requests, 2, d);
+      foreach (d[k]) begin
+        expect_that(charged(d[k], 3, 0), $sformatf("headroom shared charge of pg %0d", entries[k]));
+      end
+      touch_register(16'h1280);
+    end
+    expect_that(models[0].headroom_use > 2048, "headroom pool use above 2,048 cells");
+
+    // read back every level, the other half of each headroom word and the profiles
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (entries[k]) begin
+        int g = entries[k];
+        for (int field = 0; field < 3; field++) begin
+          touch_register(queue_counter(g, field));
+          touch_register(pg_counter(g, field));
+          touch_register(headroom_counter(g, field));
+          touch_register(headroom_counter(g ^ 1, field));
+        end
+        touch_register(iport_counter(g / 8, 0));
+        touch_register(iport_counter(g / 8, 1));
+        touch_register(eport_counter(g / 8, 1));
+        touch_register(16'(4 * g));
+        touch_register(16'h0800 + 16'(4 * g));
+      end
+      touch_register(16'h1280);
+      for (int word = 0; word < 16; word++) begin
+        touch_register(16'h1300 + 16'(4 * word));
+      end
+      release_all();
+      wait_fifo_empty();
+    end
+  endtask
+
+  // a queue is filled to 2^20 - 1 shared cells. Releases of packets that were never admitted, from another queue
+  // and pg of the same pool, keep the pool use low enough for a threshold of 2^20 - 1. Releases of 1, 2, 4 ... 64
+  // cells then leave the queue at 2^20 - 2^k in turn while a profile write moves it to another pool, which must
+  // be refused because its shared use is never zero.
+  task automatic full_queue();
+    int queue = 8 * 44;
+    int fake_queue = 8 * 46;
+    bit [29:0] fake = {2'b00, 1'b1, 2'd1, 7'd127, 9'(fake_queue), 3'd1, 6'd45};
+    longint last_edge;
+    bit [15:0] d;
+    bit error;
+    bit [31:0] rdata;
+
+    set_pool_size(1, 20'hfffff);
+    open_ports(44, 3);
+    set_queue_profile(queue, queue_profile_word(0, 7, 7, 7, 1));
+    set_queue_profile(fake_queue, queue_profile_word(0, 7, 7, 7, 1));
+    set_pg_profile(8 * 45, pg_profile_word(0, 0, 0, 7, 1));
+    set_pg_profile(8 * 45 + 1, pg_profile_word(0, 0, 0, 7, 1));
+    idle(4);
+
+    // the model runs one request behind, so the last packets may overshoot and be dropped
+    last_edge = clk_edge + 12000;
+    while (models[0].queue_shared[queue] < 20'hfffff && clk_edge < last_edge) begin
+      int need = 20'hfffff - models[0].queue_shared[queue];
+      if (models[0].egress_use[1] > 20'hc0000 && qm_credits > 0) begin
+        cycle(0, 0, 1, fake);
+      end else begin
+        cycle(1, request(0, 45, 0, queue, need < 127 ? need : 127, 0));
+      end
+    end
+    wait_decisions();
+    wait_fifo_empty();
+    admitted.delete();
+    expect_that(models[0].queue_shared[queue] == 20'hfffff, "queue 352 holds 2^20 - 1 shared cells");
+
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int id = transfer_ids + 1;
+      fork
+        ahb_transfer(1, 16'(4 * queue), queue_profile_word(0, 7, 7, 7, 2), error, rdata);
+        begin
+          wait (data_phase.active && data_phase.id == id);
+          for (int k = 0; k < 7; k++) begin
+            cycle(0, 0, 1, {2'b00, 1'b1, 2'd1, 7'(1 << k), 9'(queue), 3'd0, 6'd45});
+          end
+        end
+      join
+      expect_that(error, "pool change refused while the shared use is 2^20 - 2^k");
+      wait_fifo_empty();
+      decide(request(attempt, 45, 0, queue, 127, 0), d);
+      admitted.delete();
+    end
+    touch_register(queue_counter(queue, 0));
+    touch_register(queue_counter(queue, 2));
+    touch_register(16'(4 * queue));
+  endtask
+
+  task automatic test_extremes();
+    start_up();
+    exact_fits();
+    full_pool_thresholds();
+    bank_entries();
+    full_queue();
+  endtask
+
   // watchdog and verdict
 
   function automatic void finish_run();
@@ -2270,7 +2603,7 @@ module bac_tb;
     first = new("model");
     models.push_back(first);
     if (!(test_name inside {"workload", "pfc", "forwarding", "pools", "core_reset", "fabric_reset", "both_resets",
-                            "registers", "init", "random"})) begin
+                            "registers", "init", "random", "extremes"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -2360,6 +2693,14 @@ module bac_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "extremes") begin
+      test_extremes();
       end_test();
     end
   end
