@@ -123,3 +123,13 @@ The plan of the block was worked through concrete cases before design work, and 
      - Low
      - None in hardware. The specification states that a successful status read always shows ready, and that readiness is also seen from the first credit.
      - test=init
+   * - S7
+     - Before the first ``rst_n`` the registers hold any value. Started from all ones with traffic running, the headroom pool use plus the cells of an add overflows 20 bits, and the RTL's invariant assertions in the pool unit fire although no decision after a reset is wrong.
+     - Low
+     - None in hardware. The specification leaves the block undefined until its first ``rst_n``. The assertions are not qualified by a reset having been seen, so an RTL run from all ones that sends traffic before any reset stops on them. Netlist runs carry no assertions.
+     - test=both_resets from all ones (fails on the assertion, listed)
+   * - S8
+     - Four drawn mutants survive the bench: the macro read enable forced on, a queue bank written in a register slot with its own forwarded value, a redundant sum bit of the headroom release arithmetic, and a write clock inverted on one bank, which forwarding hides.
+     - Low
+     - None. Each changes nothing seen at the ports according to the specification, as argued in the mutant run's record. The bars of the mutant check are met (26 of 30, 20 of 20).
+     - signoff mutants

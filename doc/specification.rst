@@ -627,7 +627,7 @@ Resets
      - 16 ``hclk`` cycles (40 ns). The bridge itself needs no minimum, because ``hresetn`` clears no crossing state. The figure gives an issued access time to complete in the core (at most 14 ``hclk`` cycles) before the fabric starts again.
      - A transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is accepted and completes normally.
 
-While ``rst_n`` is low, requests get no decision, releases are ignored and ``adm_dec_valid``, ``adm_dec_data``, ``rel_credit`` and ``pfc_xoff`` are 0. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` and ``ahb_hrdata`` are 0, and no transfer is accepted. Both resets may overlap in any way, and each then does what it does alone.
+Until the first ``rst_n`` the state and outputs of the block are undefined. While ``rst_n`` is low, requests get no decision, releases are ignored and ``adm_dec_valid``, ``adm_dec_data``, ``rel_credit`` and ``pfc_xoff`` are 0. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` and ``ahb_hrdata`` are 0, and no transfer is accepted. Both resets may overlap in any way, and each then does what it does alone.
 
 Memories
 ========
