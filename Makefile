@@ -19,7 +19,7 @@ SIGNOFF_DIR := build/signoff
 # empty takes the rtl default
 SERVICE_POOLS ?=
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")

@@ -855,6 +855,11 @@ The requirements estimate about 46,000 cells with ``SERVICE_POOLS`` at 4. The fi
      - 5,967
      - 6,024 um2
 
+RTL freeze
+==========
+
+The RTL is frozen at commit feb49d4. At 52% starting utilisation with the flops counted as scan flops, its netlist gives a core of 116.856 x 176.310 um and a die of 119.016 x 178.524 um (21,247 um2), a 3:2 rectangle with the west edge long. A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it.
+
 Limitations
 ===========
 

@@ -8,6 +8,8 @@ The picture is the placed database of run place-2 (west edge on the left, 119.0 
 
 **Status: not signed off.** The design is placed with setup met at SS with ideal clocks. The clock tree, routing, GDS and the full sign-off run are the next work, and every known miss stands in `signoff/pending`.
 
+The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
+
 ## Targets
 
 | Target | Required | Measured | Run, commit |
