@@ -3,23 +3,28 @@ NETLIST := $(SYNTH_DIR)/bac.v
 
 # placement results depend on the thread count, so the layout stages pin their own
 PNR_THREADS := 4
+ROUTE_THREADS := 8
 
 PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl)
 PNR_SDC := $(wildcard constraints/bac_flow.sdc constraints/bac_clocks_func.sdc constraints/bac_common.sdc \
     constraints/bac_ports_func.sdc) /opt/signoff/sdc.tcl
 CI_ODB := $(PNR_DIR)/3_scan.odb
 
-.PHONY: floorplan scan place cts ci-place
+.PHONY: floorplan scan place cts grt route finish handoff ci-place
 
 floorplan: $(PNR_DIR)/2_1_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
 place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
+grt: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_2_route.odb
+finish: $(PNR_DIR)/6_final.gds
+handoff: $(addprefix $(HANDOFF_DIR)/bac,.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .gds)
 ci-place: $(CI_ODB)
 
-# one stage: SCRIPT, LOG
+# one stage: SCRIPT, LOG, and THREADS where not PNR_THREADS
 define pnr_stage
-NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) \
+NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(or $(3),$(PNR_THREADS)) \
     -exit $(1) > $(2).tmp 2>&1 || { tail -20 $(2).tmp; mv $(2).tmp $(2); exit 1; }
 mv $(2).tmp $(2)
 endef
@@ -49,7 +54,62 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/.place_inputs
 	$(call pnr_stage,flow/scripts/place.tcl,$(PNR_DIR)/4_place.log)
 
 $(PNR_DIR)/.cts_inputs: FORCE $(PNR_DIR)/4_place.odb
-	$(call stamp,flow/scripts/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_KIT) $(PNR_SDC),$(PNR_THREADS))
+	$(call stamp,flow/scripts/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/.cts_inputs
-	$(call pnr_stage,flow/scripts/cts.tcl,$(PNR_DIR)/5_cts.log)
+	$(call pnr_stage,flow/scripts/cts.tcl,$(PNR_DIR)/5_cts.log,$(ROUTE_THREADS))
+
+$(PNR_DIR)/.grt_inputs: FORCE $(PNR_DIR)/5_cts.odb
+	$(call stamp,flow/scripts/grt.tcl $(PNR_DIR)/5_cts.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/.grt_inputs
+	$(call pnr_stage,flow/scripts/grt.tcl,$(PNR_DIR)/5_1_grt.log,$(ROUTE_THREADS))
+
+$(PNR_DIR)/.route_inputs: FORCE $(PNR_DIR)/5_1_grt.odb
+	$(call stamp,flow/scripts/route.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT),$(ROUTE_THREADS))
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/.route_inputs
+	$(call pnr_stage,flow/scripts/route.tcl,$(PNR_DIR)/5_2_route.log,$(ROUTE_THREADS))
+
+$(PNR_DIR)/.finish_inputs: FORCE $(PNR_DIR)/5_2_route.odb
+	$(call stamp,flow/scripts/finish.tcl $(PNR_DIR)/5_2_route.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/.finish_inputs
+	$(call pnr_stage,flow/scripts/finish.tcl,$(PNR_DIR)/6_final.log,$(ROUTE_THREADS))
+
+# gds
+# The cells' layout replaces their LEF abstracts. The kit ships no layout for the
+# fakeram and fakeregfile macros, which stay empty and are judged by their LEF.
+PYTHON_EXE ?= $(PYTHON)
+KIT_CELL_GDS = $(subst /lef/,/gds/,$(subst _1x_,_,$(KIT_CELL_LEFS:.lef=.gds)))
+STREAM_INPUTS = flow/scripts/stream.py $(PNR_DIR)/6_final.odb $(KIT_CELL_GDS) $(KIT_PLATFORM)/KLayout/asap7.lyt
+
+$(PNR_DIR)/.stream_inputs: FORCE $(PNR_DIR)/6_final.odb
+	$(call stamp,$(STREAM_INPUTS))
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/.stream_inputs
+	$(PYTHON_EXE) flow/scripts/stream.py --tech $(KIT_PLATFORM)/KLayout/asap7.lyt --def $(PNR_DIR)/6_final.def \
+	    --top bac --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
+	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }
+
+# hand-off views
+HANDOFF_DIR := build/handoff
+
+$(HANDOFF_DIR)/.inputs: FORCE $(PNR_DIR)/6_final.odb
+	$(call stamp,flow/scripts/handoff.tcl flow/scripts/model.tcl $(PNR_DIR)/6_final.odb $(PNR_KIT) \
+	    $(wildcard constraints/*.sdc),$(ROUTE_THREADS))
+
+$(HANDOFF_DIR)/bac.lef $(HANDOFF_DIR)/bac.v $(HANDOFF_DIR)/bac_ss.spef $(HANDOFF_DIR)/bac_ff.spef &: $(HANDOFF_DIR)/.inputs
+	$(call pnr_stage,flow/scripts/handoff.tcl,$(HANDOFF_DIR)/handoff.log,$(ROUTE_THREADS))
+
+# one session a corner, so that neither view takes the other's delays
+$(HANDOFF_DIR)/bac_%.lib: $(HANDOFF_DIR)/bac_%.spef
+	CORNER=$* MODE=func $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
+
+$(HANDOFF_DIR)/bac_func.sdc: $(HANDOFF_DIR)/bac_ss.lib
+
+$(HANDOFF_DIR)/bac_shift.sdc: $(HANDOFF_DIR)/bac_ss.spef
+	CORNER=ss MODE=shift $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_shift.log,$(ROUTE_THREADS))
+
+$(HANDOFF_DIR)/bac.gds: $(PNR_DIR)/6_final.gds
+	cp $< $@

@@ -24,11 +24,13 @@ proc pct {measured estimate} {
 }
 
 # least squares fit of net totals to lengths per layer and via counts
+# returns the fitted values and the diagonal of the inverse normal matrix, for standard errors
 proc solve {rows columns} {
   set size [llength $columns]
+  set last [expr {2 * $size}]
   for {set i 0} {$i < $size} {incr i} {
-    for {set j 0} {$j <= $size} {incr j} {
-      set matrix($i,$j) 0.0
+    for {set j 0} {$j <= $last} {incr j} {
+      set matrix($i,$j) [expr {$j == $size + 1 + $i ? 1.0 : 0.0}]
     }
   }
   foreach row $rows {
@@ -55,7 +57,7 @@ proc solve {rows columns} {
     if {abs($matrix($pivot,$i)) < 1e-12} {
       error "no solution for [lindex $columns $i]"
     }
-    for {set j 0} {$j <= $size} {incr j} {
+    for {set j 0} {$j <= $last} {incr j} {
       set swap $matrix($i,$j)
       set matrix($i,$j) $matrix($pivot,$j)
       set matrix($pivot,$j) $swap
@@ -65,16 +67,37 @@ proc solve {rows columns} {
         continue
       }
       set factor [expr {$matrix($k,$i) / $matrix($i,$i)}]
-      for {set j $i} {$j <= $size} {incr j} {
+      for {set j $i} {$j <= $last} {incr j} {
         set matrix($k,$j) [expr {$matrix($k,$j) - $factor * $matrix($i,$j)}]
       }
     }
   }
   set solution [dict create]
+  set inverse [dict create]
   for {set i 0} {$i < $size} {incr i} {
     dict set solution [lindex $columns $i] [expr {$matrix($i,$size) / $matrix($i,$i)}]
+    dict set inverse [lindex $columns $i] [expr {$matrix($i,[expr {$size + 1 + $i}]) / $matrix($i,$i)}]
   }
-  return $solution
+  return [list $solution $inverse]
+}
+
+# standard error of each fitted value, in percent of the value
+proc spread_pct {rows solution inverse} {
+  set residual 0.0
+  foreach row $rows {
+    lassign $row amounts total
+    set fitted 0.0
+    dict for {column value} $amounts {
+      set fitted [expr {$fitted + $value * [dict get $solution $column]}]
+    }
+    set residual [expr {$residual + ($total - $fitted) ** 2}]
+  }
+  set freedom [expr {max(1, [llength $rows] - [dict size $solution])}]
+  set errors [dict create]
+  dict for {column value} $solution {
+    dict set errors $column [expr {100.0 * sqrt($residual / $freedom * abs([dict get $inverse $column])) / abs($value)}]
+  }
+  return $errors
 }
 
 # share of the spread of net totals that the fit explains
@@ -121,13 +144,16 @@ file mkdir $output_dir
 set layers {M2 M3 M4 M5 M6 M7}
 set rc [expr {[info exists ::env(RC)] ? $::env(RC) : $::kit(rc)}]
 set rc_file [open $rc]
-foreach line [split [read $rc_file] \n] {
+set rc_text [read $rc_file]
+close $rc_file
+foreach line [split $rc_text \n] {
   if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
     set estimate(r,$layer) [expr {$resistance * 1000.0}]
     set estimate(c,$layer) $capacitance
   }
 }
-close $rc_file
+set signal_wire ""
+regexp -line {^set_wire_rc -signal -layers \{?([^\}]*)\}?$} $rc_text -> signal_wire
 foreach layer $layers {
   if {![info exists estimate(r,$layer)]} {
     fail "$rc sets no resistance and capacitance for $layer"
@@ -142,6 +168,8 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
   read_db $::env(ODB)
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set core_um2 [expr {[$core dx] * [$core dy] / $micron / $micron}]
 
   # extraction
   set spef $output_dir/[$block getName].spef
@@ -249,8 +277,10 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
   set r_columns [lsort -unique $r_columns]
   set c_columns [lsearch -all -inline $r_columns M*]
   if {[catch {
-    set r_fit [solve $r_rows $r_columns]
-    set c_fit [solve $c_rows $c_columns]
+    lassign [solve $r_rows $r_columns] r_fit r_inverse
+    lassign [solve $c_rows $c_columns] c_fit c_inverse
+    set r_error [spread_pct $r_rows $r_fit $r_inverse]
+    set c_error [spread_pct $c_rows $c_fit $c_inverse]
   } message]} {
     fail "the per-layer fit failed: $message"
   } else {
@@ -258,13 +288,17 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     puts [format "the fit explains %.2f%% of the spread of net resistance and %.2f%% of net capacitance" \
       [explained $r_rows $r_fit] [explained $c_rows $c_fit]]
     puts ""
-    puts [format "%-6s %6s %9s  %9s %9s %7s  %9s %9s %7s  %s" layer nets wire_um \
-      r_ohm_um r_extract r_diff c_ff_um c_extract c_diff result]
+    # track use: routed length over the core's track length, macros included
+    puts "track use is the layer's signal wire over the core's tracks; the spread is the fit's standard error"
+    puts ""
+    puts [format "%-6s %6s %9s %6s  %9s %9s %6s %7s  %9s %9s %6s %7s  %s" layer nets wire_um use \
+      r_ohm_um r_extract spread r_diff c_ff_um c_extract spread c_diff result]
     foreach layer $layers {
       set nets [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
       set wire [expr {[dict exists $wire_um $layer] ? [dict get $wire_um $layer] : 0.0}]
       if {$nets < $least_nets || $wire < $least_wire_um} {
-        puts [format "%-6s %6d %9.1f  %9.2f %9s %7s  %9.4f %9s %7s  %s" $layer $nets $wire $estimate(r,$layer) - - $estimate(c,$layer) - - miss]
+        puts [format "%-6s %6d %9.1f %6s  %9.2f %9s %6s %7s  %9.4f %9s %6s %7s  %s" $layer $nets $wire - \
+          $estimate(r,$layer) - - - $estimate(c,$layer) - - - miss]
         fail [format "%s carries %d nets and %.1f um, too little to measure (%d nets and %.0f um at least)" $layer $nets $wire $least_nets $least_wire_um]
         continue
       }
@@ -273,11 +307,42 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
       set r_diff [pct $r_extract $estimate(r,$layer)]
       set c_diff [pct $c_extract $estimate(c,$layer)]
       set result [expr {abs($r_diff) <= $rc_limit_pct && abs($c_diff) <= $rc_limit_pct ? "ok" : "miss"}]
-      puts [format "%-6s %6d %9.1f  %9.2f %9.2f %+6.1f%%  %9.4f %9.4f %+6.1f%%  %s" $layer $nets $wire \
-        $estimate(r,$layer) $r_extract $r_diff $estimate(c,$layer) $c_extract $c_diff $result]
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set pitch [expr {([$tech_layer getDirection] eq "HORIZONTAL" ? [$tech_layer getPitchY] : [$tech_layer getPitchX]) / $micron}]
+      set use [expr {100.0 * $wire * $pitch / $core_um2}]
+      puts [format "%-6s %6d %9.1f %5.1f%%  %9.2f %9.2f %5.1f%% %+6.1f%%  %9.4f %9.4f %5.1f%% %+6.1f%%  %s" $layer $nets $wire $use \
+        $estimate(r,$layer) $r_extract [dict get $r_error $layer] $r_diff \
+        $estimate(c,$layer) $c_extract [dict get $c_error $layer] $c_diff $result]
       if {$result ne "ok"} {
         fail [format "%s pre-route R %+.1f%% and C %+.1f%% against extraction, limit %.0f%%" $layer $r_diff $c_diff $rc_limit_pct]
       }
+    }
+    # the placement estimate averages its layers, the routed block weights them by length
+    set mix_wire 0.0
+    set mix_r 0.0
+    set mix_c 0.0
+    foreach layer $layers {
+      if {[dict exists $wire_um $layer] && [dict exists $r_fit $layer]} {
+        set wire [dict get $wire_um $layer]
+        set mix_wire [expr {$mix_wire + $wire}]
+        set mix_r [expr {$mix_r + $wire * [dict get $r_fit $layer]}]
+        set mix_c [expr {$mix_c + $wire * [dict get $c_fit $layer]}]
+      }
+    }
+    set signal_layers [lsearch -all -inline -regexp $signal_wire {^M[0-9]+$}]
+    set known [llength $signal_layers]
+    foreach layer $signal_layers {
+      if {![info exists estimate(r,$layer)]} {
+        set known 0
+      }
+    }
+    if {$mix_wire > 0 && $known} {
+      set signal_r [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers {set estimate(r,$layer)}]] / [llength $signal_layers]}]
+      set signal_c [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers {set estimate(c,$layer)}]] / [llength $signal_layers]}]
+      puts ""
+      puts [format "placement wire estimate (%s): %.2f ohm/um and %.4f fF/um; the routed mix of M2 to M7: %.2f and %.4f (%+.1f%% and %+.1f%%)" \
+        $signal_layers $signal_r $signal_c [expr {$mix_r / $mix_wire}] [expr {$mix_c / $mix_wire}] \
+        [pct [expr {$mix_r / $mix_wire}] $signal_r] [pct [expr {$mix_c / $mix_wire}] $signal_c]]
     }
     set vias [lsearch -all -inline $r_columns V*]
     puts ""
@@ -286,44 +351,59 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
 }
 
 # global route against sign-off
+# setup is judged, hold is shown beside it for the stage margins
 puts ""
-set grt_slack ""
+set grt_slack [dict create]
 if {$::env(GRT_REPORT) eq "" || ![file exists $::env(GRT_REPORT)]} {
   fail "no global-route report: set GRT_REPORT"
 } else {
   set report [open $::env(GRT_REPORT)]
   foreach line [split [read $report] \n] {
-    regexp {^worst slack max (\S+)$} $line -> grt_slack
+    if {[regexp {^worst slack (max|min) (\S+)$} $line -> kind value] && ![dict exists $grt_slack $kind]} {
+      dict set grt_slack $kind $value
+    }
   }
   close $report
-  if {![string is double -strict $grt_slack]} {
+  if {![dict exists $grt_slack max] || ![string is double -strict [dict get $grt_slack max]]} {
     fail "$::env(GRT_REPORT) has no line 'worst slack max VALUE'"
-    set grt_slack ""
+    set grt_slack [dict create]
   }
 }
-set signoff_slack ""
+set signoff_slack [dict create]
 if {$::env(SIGNOFF_REPORT) eq "" || ![file exists $::env(SIGNOFF_REPORT)]} {
   fail "no sign-off report: set SIGNOFF_REPORT to its report.json"
 } else {
   set report [open $::env(SIGNOFF_REPORT)]
   set text [read $report]
   close $report
-  if {![regexp {"setup_slack_ns": (-?[0-9.eE+-]+)} $text -> signoff_slack] || ![string is double -strict $signoff_slack]} {
+  foreach {kind figure} {max setup_slack_ns min hold_slack_ns} {
+    if {[regexp "\"$figure\": (-?\[0-9.eE+-\]+)" $text -> value] && [string is double -strict $value]} {
+      dict set signoff_slack $kind $value
+    }
+  }
+  if {![dict exists $signoff_slack max]} {
     fail "$::env(SIGNOFF_REPORT) gives no figure setup_slack_ns"
-    set signoff_slack ""
   }
 }
-if {$grt_slack ne "" && $signoff_slack ne ""} {
+if {[dict exists $grt_slack max] && [dict exists $signoff_slack max]} {
   # the flow reports in ps, like the kit's liberty, and sign-off in ns
-  set signoff_ps [expr {$signoff_slack * 1000.0}]
-  set difference [expr {$grt_slack - $signoff_ps}]
-  set result [expr {abs($difference) <= $slack_limit_ps ? "ok" : "miss"}]
-  puts [format "%-28s %10s" "worst setup slack" ps]
-  puts [format "%-28s %10.1f" "global route" $grt_slack]
-  puts [format "%-28s %10.1f" "sign-off" $signoff_ps]
-  puts [format "%-28s %+10.1f  %s (limit %.0f)" "difference" $difference $result $slack_limit_ps]
-  if {$result ne "ok"} {
-    fail [format "global-route slack is %+.1f ps from sign-off, limit %.0f ps" $difference $slack_limit_ps]
+  puts [format "%-12s %14s %10s %12s" "worst slack" "global route" sign-off difference]
+  foreach {kind name} {max setup min hold} {
+    if {![dict exists $grt_slack $kind] || ![dict exists $signoff_slack $kind]} {
+      puts [format "%-12s %14s %10s %12s" $name - - -]
+      continue
+    }
+    set grt_ps [dict get $grt_slack $kind]
+    set signoff_ps [expr {[dict get $signoff_slack $kind] * 1000.0}]
+    set difference [expr {$grt_ps - $signoff_ps}]
+    set note ""
+    if {$kind eq "max"} {
+      set note [format "%s (limit %.0f ps)" [expr {abs($difference) <= $slack_limit_ps ? "ok" : "miss"}] $slack_limit_ps]
+    }
+    puts [format "%-12s %11.1f ps %7.1f ps %+9.1f ps  %s" $name $grt_ps $signoff_ps $difference $note]
+    if {$kind eq "max" && abs($difference) > $slack_limit_ps} {
+      fail [format "global-route setup slack is %+.1f ps from sign-off, limit %.0f ps" $difference $slack_limit_ps]
+    }
   }
 }
 

@@ -310,11 +310,42 @@ proc source_port {net} {
   return ""
 }
 
+# a clock gate's test enable comes from an OR of scan_en and test_mode, through buffers
+proc gate_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    if {[string match OR2x* $master]} {
+      return [lsort [lmap input $inputs {source_port $input}]]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [lindex $inputs 0]
+  }
+  return ""
+}
+
 set sources [dict create]
 set loose {}
+set loose_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] || [string match ICG* $master]} {
+  if {[string match SDFH* $master]} {
     set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL"} {
       lappend loose [$inst getName]
@@ -326,9 +357,16 @@ foreach inst [$block getInsts] {
     if {[dict get $sources [$net getName]] ne "scan_en"} {
       lappend loose [$inst getName]
     }
+  } elseif {[string match ICG* $master]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [gate_source $net] ne {scan_en test_mode}} {
+      lappend loose_gates [$inst getName]
+    }
   }
 }
-expect {[llength $loose] == 0} "every scan flop and clock gate takes SE from scan_en ([lrange $loose 0 4])"
+expect {[llength $loose] == 0} "every scan flop takes SE from scan_en ([lrange $loose 0 4])"
+expect {[llength $loose_gates] == 0} \
+  "every clock gate takes SE from scan_en or test_mode ([lrange $loose_gates 0 4])"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failures in $::env(ODB)"

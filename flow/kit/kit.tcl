@@ -164,17 +164,145 @@ if {![regexp "\n\\s*-distance $tap_distance\\s" [read_text $platform/openRoad/ta
     fail "the platform's tap distance is no longer $tap_distance um"
 }
 
-# layer rc, restated from setRC.tcl
-set rc_lines {}
-foreach line [split [read_text $platform/setRC.tcl] \n] {
-    if {[regexp {^set_layer_rc -layer M[1-7] } $line] || [regexp {^set_layer_rc -via V[1-8] } $line]} {
-        lappend rc_lines $line
-    } elseif {[regexp {^set_wire_rc -signal } $line]} {
-        set signal_rc $line
+# routing layers of the technology lef, bottom up
+set layer_order {}
+set layer ""
+foreach line [split $tech \n] {
+    if {[regexp {^LAYER (\S+)\s*$} $line -> name]} {
+        set layer $name
+        lappend layer_order $layer
+        set body($layer) {}
+    } elseif {$layer ne "" && [regexp "^END $layer\\s*\$" $line]} {
+        set layer ""
+    } elseif {$layer ne ""} {
+        lappend body($layer) $line
     }
 }
-if {[llength $rc_lines] != 15 || ![info exists signal_rc]} {
-    fail "setRC.tcl no longer gives M1 to M7, V1 to V8 and the signal wire"
+set routing_layers {}
+foreach name $layer_order {
+    if {[llength [lsearch -all -regexp $body($name) {^\s*TYPE ROUTING\s*;}]]} {
+        lappend routing_layers $name
+    }
+}
+foreach name $routing_layers {
+    set lines $body($name)
+    set direction ""
+    foreach line $lines {
+        regexp {^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;} $line -> direction
+        regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> width($name)
+        if {[regexp {^\s*PITCH\s+([0-9.]+)(?:\s+([0-9.]+))?\s*;} $line -> x_pitch y_pitch]} {
+            set pitches($name) [list $x_pitch [expr {$y_pitch eq "" ? $x_pitch : $y_pitch}]]
+        }
+    }
+    if {$direction eq "" || ![info exists width($name)] || ![info exists pitches($name)]} {
+        fail "routing layer $name of $tech_lef lacks a direction, width or pitch"
+    }
+    set pitch($name) [lindex $pitches($name) [expr {$direction eq "HORIZONTAL" ? 1 : 0}]]
+}
+
+# extraction rules, one table of rows for each layer and context
+set rules_path $platform/rcx_patterns.rules
+if {![file exists $rules_path]} {
+    fail "no extraction rules at $rules_path"
+}
+set rules_lines [split [read_text $rules_path] \n]
+if {![regexp {\nLayerCount\s+([0-9]+)} [read_text $rules_path] -> rules_layers] || $rules_layers != [llength $routing_layers]} {
+    fail "$rules_path does not count the [llength $routing_layers] routing layers of $tech_lef"
+}
+set heading ""
+set context ""
+foreach line $rules_lines {
+    if {[regexp {^Metal ([0-9]+) (.+\S)\s*$} $line -> level heading_context]} {
+        set heading [list $level $heading_context]
+    } elseif {$heading ne "" && [regexp {^DIST count ([0-9]+) width ([0-9.]+)} $line -> count table_width]} {
+        set context $heading
+        set rules_width($context) $table_width
+        set rules_rows($context) {}
+    } elseif {$context ne "" && [regexp {^END DIST} $line]} {
+        set context ""
+        set heading ""
+    } elseif {$context ne ""} {
+        lappend rules_rows($context) [regexp -all -inline {\S+} $line]
+    } else {
+        set heading ""
+    }
+}
+
+# a column of a table at a distance, linear between its rows
+proc at_distance {rows column distance what} {
+    set previous ""
+    foreach row $rows {
+        if {$previous ne "" && [lindex $previous 0] <= $distance && $distance <= [lindex $row 0]} {
+            set span [expr {[lindex $row 0] - [lindex $previous 0]}]
+            set share [expr {$span > 0 ? ($distance - [lindex $previous 0]) / $span : 0.0}]
+            return [expr {[lindex $previous $column] + $share * ([lindex $row $column] - [lindex $previous $column])}]
+        }
+        set previous $row
+    }
+    fail "$what does not reach a spacing of $distance um"
+}
+
+proc rules_table {level context layer_width} {
+    global rules_rows rules_width
+    set key [list $level $context]
+    if {![info exists rules_rows($key)] || ![llength $rules_rows($key)]} {
+        fail "the extraction rules have no table 'Metal $level $context'"
+    }
+    if {abs($rules_width($key) - $layer_width) > 1e-6} {
+        fail "the table 'Metal $level $context' is for width $rules_width($key) um, the layer's is $layer_width um"
+    }
+    return $rules_rows($key)
+}
+
+# layer rc from the extraction rules
+# Each layer is taken at its default width, between wires on both neighbouring layers, with
+# its neighbours one pitch away edge to edge. That spacing gives the coupling of a layer with
+# about a quarter of its tracks in use, as the routed blocks show.
+set rc_lines {}
+set top_level [llength $routing_layers]
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    set level [expr {[lsearch -exact $routing_layers $name] + 1}]
+    if {$level == 0 || $level == $top_level} {
+        fail "no routing layer $name with a layer above it in $tech_lef"
+    }
+    set spacing $pitch($name)
+    set context [expr {$level > 1 ? "OVER [expr {$level - 1}] UNDER [expr {$level + 1}]" : "UNDER 2"}]
+    set rows [rules_table $level $context $width($name)]
+    set what "the table 'Metal $level $context'"
+    set coupling [at_distance $rows 1 $spacing $what]
+    set fringe [at_distance $rows 2 $spacing $what]
+    set resistance_rows {}
+    foreach row [rules_table $level "RESOVER 0" $width($name)] {
+        if {[lindex $row 0] > 0 && [lindex $row 0] == [lindex $row 1]} {
+            lappend resistance_rows [list [lindex $row 0] [lindex $row 3]]
+        }
+    }
+    set resistance [at_distance $resistance_rows 1 $spacing "the table 'Metal $level RESOVER 0'"]
+    # the rules give kohm and pF per um of one side, the liberty kohm and fF
+    set capacitance [expr {2000.0 * ($coupling + $fringe)}]
+    if {$resistance <= 0 || $capacitance <= 0} {
+        fail "the extraction rules give $name no positive resistance and capacitance"
+    }
+    if {$name eq "M8"} {
+        lappend rc_lines "# m8 and m9 carry only the grid, but the drop analysis stops without their resistance (PSM-0021)"
+    }
+    lappend rc_lines [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E" $name $resistance $capacitance]
+}
+foreach {unit pattern} {capacitance {capacitive_load_unit\s*\(1,\s*ff\)} resistance {pulling_resistance_unit\s*:\s*"1kohm"}} {
+    if {![regexp $pattern $sequential]} {
+        fail "the liberty no longer gives $unit in [expr {$unit eq "capacitance" ? "fF" : "kohm"}]"
+    }
+}
+
+# via resistance, restated from setRC.tcl
+set via_lines {}
+foreach line [split [read_text $platform/setRC.tcl] \n] {
+    if {[regexp {^set_layer_rc -via V[1-8] } $line]} {
+        lappend via_lines $line
+    }
+}
+if {[llength $via_lines] != 8} {
+    fail "setRC.tcl no longer gives V1 to V8"
 }
 
 # tracks, restated from make_tracks.tcl
@@ -237,11 +365,9 @@ write_lines $out/cells.tcl [list \
 write_lines $out/rc.tcl [concat \
     [list $banner] \
     $rc_lines \
+    $via_lines \
     [list \
-        "# the grid straps on m8 and m9 need a resistance, or the drop analysis stops (PSM-0021)" \
-        "set_layer_rc -layer M8 -resistance 8.4E-03" \
-        "set_layer_rc -layer M9 -resistance 8.9E-03" \
-        $signal_rc \
+        "set_wire_rc -signal -layers {M2 M3 M4 M5}" \
         "# clock nets are estimated on m5, whose resistance is well below the platform's clock wire" \
         "set_wire_rc -clock -layer M5"] \
 ]

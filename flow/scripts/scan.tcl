@@ -84,7 +84,57 @@ if {[llength $others] > 0} {
 }
 
 # clock gates
-# synthesis ties the test enable low; in shift it must open every gate
+# Synthesis ties the test enable low. It is driven by scan_en or test_mode, so that
+# test_mode alone holds every gate open, from one OR2 in the first row beside the two pins.
+set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+set gate_test_net [odb::dbNet_create $block clock_gate_test]
+set gate_test_or [odb::dbInst_create $block $or_master clock_gate_test_or]
+[$gate_test_or findITerm A] connect $scan_enable
+[$gate_test_or findITerm B] connect [$block findNet test_mode]
+[$gate_test_or findITerm Y] connect $gate_test_net
+
+proc pin_centre_x {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set row ""
+foreach candidate [$block getRows] {
+  if {$row eq "" || [lindex [$candidate getOrigin] 1] < [lindex [$row getOrigin] 1]} {
+    set row $candidate
+  }
+}
+lassign [$row getOrigin] row_x row_y
+set site_width [[$row getSite] getWidth]
+set or_width [$or_master getWidth]
+set wanted [expr {([pin_centre_x scan_en] + [pin_centre_x test_mode]) / 2 - $or_width / 2}]
+set x [expr {$row_x + round(double($wanted - $row_x) / $site_width) * $site_width}]
+
+# step east past any tap cell in the way
+set fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box yMin] == $row_y} {
+    lappend fixed [list [$box xMin] [$box xMax]]
+  }
+}
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach span $fixed {
+    lassign $span x0 x1
+    if {$x1 > $x && $x0 < $x + $or_width} {
+      set x [expr {$row_x + int(ceil(double($x1 - $row_x) / $site_width)) * $site_width}]
+      set moved 1
+    }
+  }
+}
+$gate_test_or setOrient [$row getOrient]
+$gate_test_or setLocation $x $row_y
+$gate_test_or setPlacementStatus FIRM
+set dbu [$block getDbUnitsPerMicron]
+puts [format "scan: %s at %.3f %.3f um" [$gate_test_or getName] [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+
 set gates 0
 set tie_nets {}
 foreach inst [$block getInsts] {
@@ -92,11 +142,11 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm $gate_test]
     lappend tie_nets [$pin getNet]
     $pin disconnect
-    $pin connect $scan_enable
+    $pin connect $gate_test_net
     incr gates
   }
 }
-puts "scan: $gates clock gates enabled by scan_en"
+puts "scan: $gates clock gates enabled by scan_en or test_mode"
 global_connect
 
 # placement for stitching
