@@ -57,3 +57,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 11,906 um2
      - `place-2.rst`
+   * - cts-2
+     - feb49d4, 4 pools
+     - clock tree
+     - +18.6
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 12,414 um2
+     - `cts-2.rst`
+   * - grt-1
+     - feb49d4, 4 pools
+     - global route
+     - +10.4
+     - 0
+     - +8.3
+     - 0
+     - \-
+     - 12,415 um2
+     - `cts-2.rst`
