@@ -1,4 +1,5 @@
 PNR_DIR := build/pnr
+HANDOFF_DIR := build/handoff
 NETLIST := $(SYNTH_DIR)/bac.v
 
 # placement results depend on the thread count, so the layout stages pin their own
@@ -93,7 +94,6 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/.stream_inputs
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }
 
 # hand-off views
-HANDOFF_DIR := build/handoff
 
 $(HANDOFF_DIR)/.inputs: FORCE $(PNR_DIR)/6_final.odb
 	$(call stamp,flow/scripts/handoff.tcl flow/scripts/model.tcl $(PNR_DIR)/6_final.odb $(PNR_KIT) \
@@ -106,7 +106,7 @@ $(HANDOFF_DIR)/bac.lef $(HANDOFF_DIR)/bac.v $(HANDOFF_DIR)/bac_ss.spef $(HANDOFF
 $(HANDOFF_DIR)/bac_%.lib: $(HANDOFF_DIR)/bac_%.spef
 	CORNER=$* MODE=func $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
 
-$(HANDOFF_DIR)/bac_func.sdc: $(HANDOFF_DIR)/bac_ss.lib
+$(HANDOFF_DIR)/bac_func.sdc: $(HANDOFF_DIR)/bac_ss.lib ;
 
 $(HANDOFF_DIR)/bac_shift.sdc: $(HANDOFF_DIR)/bac_ss.spef
 	CORNER=ss MODE=shift $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_shift.log,$(ROUTE_THREADS))

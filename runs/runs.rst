@@ -77,3 +77,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 12,415 um2
      - `cts-2.rst`
+   * - route-1
+     - feb49d4, 4 pools
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 2
+     - 12,415 um2 (before route)
+     - `route-1.rst`

@@ -108,6 +108,9 @@ set pfc_strip 8.0
 set west_keepout 15.0
 set east_band_min 10.0
 set m4_pitch 0.048
+# The single-port macros have an M4 pin 0.048 um from their lower edge, whose access
+# breaks spacing to an abutting macro below, so stacked macros stand apart.
+set stack_gap 0.48
 
 proc find_macro {path} {
   set pattern "^[string map {. {[./]}} $path]\[./\]u_macro\$"
@@ -167,10 +170,10 @@ foreach column $columns gap [concat $gaps 0] {
     set master [$inst getMaster]
     set y [snap_down [expr {$top - [um [$master getHeight]]}] $m4_pitch]
     lappend locations $inst $orient $x $y
-    set top $y
+    set top [expr {$y - $stack_gap}]
     set width [expr {max($width, [um [$master getWidth]])}]
   }
-  set height [expr {$column_top - $top}]
+  set height [expr {$column_top - $top - $stack_gap}]
   set need [expr {$height + 2 * $halo_y + $pfc_strip}]
   puts [format "column %s: x %.3f, %d macros, %.3f um tall, with halo and strip %.3f of %.3f um" \
     $name $x [llength $paths] $height $need $core_height]
