@@ -6,7 +6,7 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the placed database of run place-2 (west edge on the left, 119.0 x 178.5 um).
 
-**Status: not signed off.** The design is placed with setup met at SS with ideal clocks. The clock tree, routing, GDS and the full sign-off run are the next work, and every known miss stands in `signoff/pending`.
+**Status: not signed off.** In the flow, setup is met at SS after placement, the clock tree and global routing, and hold at FF after the clock tree (runs place-2, cts-2). Detailed routing left two M4 spacing violations between abutting macros (route-1); the floorplan now stands stacked macros apart, and that run had not been routed when this was written. No GDS has been streamed and the complete `signoff run signoff/bac.toml` has not yet run. Of its checks, lock, design, bench, mutants and coverage pass on the RTL, and size, structure, crossings, equivalence, the RTL comparison and gate-level simulation pass on the placed database. `signoff/pending` lists the one known misstatement of the locked limits.
 
 The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
 
@@ -14,7 +14,7 @@ The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | setup WNS +25.1 ps, TNS 0, ideal clocks, after placement | place-2, feb49d4 |
+| Core clock | 850 MHz (1.176 ns) at SS | setup WNS +10.4 ps, TNS 0, after global route (flow figure; not signed off) | cts-2, feb49d4 |
 | Counter updates per cycle | 100% | 100.0% | bench workload, feb49d4 |
 | Decision latency | at most 6 cycles | 5 cycles | bench workload, feb49d4 |
 | Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,086 | synth-1, feb49d4 |
@@ -23,9 +23,9 @@ The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives
 | Outline | 3:2, west edge long | 119.016 x 178.524 um die | place-2, feb49d4 |
 | SLVT share | at most 25% of cells | 0.16% after placement | place-2, feb49d4 |
 | Static IR drop | 2.5% per rail | estimate only, 11.0 mV of 15.75 mV at the worst macro | grid script estimate, not measured |
-| Hold | 8 ps at SS and FF | not yet measured after the clock tree of this netlist | |
+| Hold | 8 ps at SS and FF | +10.0 ps of slack at FF after the clock tree, +8.3 ps after global route (flow figures, on top of the 8 ps) | cts-2, feb49d4 |
 | Pre-route RC against extraction | within 10%, M2 to M7 | not yet measured on the block | |
-| Global-route WNS against sign-off WNS | within 25 ps | not yet measured | |
+| Global-route WNS against sign-off WNS | within 25 ps | global route +10.4 ps; no sign-off figure yet | cts-2 |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
