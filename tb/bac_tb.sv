@@ -808,7 +808,7 @@ module bac_tb;
     end
   endtask
 
-  // register helpers
+  // register access tasks
 
   function automatic bit [31:0] queue_profile_word(int minimum, int green, int yellow, int red, int pool);
     return {4'd0, 3'(pool), 3'(red), 3'(yellow), 3'(green), 16'(minimum)};
