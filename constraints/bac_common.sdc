@@ -15,9 +15,11 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 
 # clock crossings
 # clk and hclk are asynchronous. Every path between them ends on a synchroniser or on data that is held
-# until a synchronised handshake reads it, so only its length is bounded, to one core period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1176
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 1176
+# until a synchronised handshake reads it, so only its length is bounded, to one core period of the mode.
+# In shift the ports carry 4 ns of input delay, which a bound of the functional period would not hold.
+set crossing_bound [get_property [get_clocks clk] period]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
 
 # hold is not checked on the same paths, because a synchroniser takes any arrival and held data
 # stays stable for at least two receiving cycles before it is read

@@ -87,3 +87,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 2
      - 12,415 um2 (before route)
      - `route-1.rst`
+   * - signoff-1
+     - feb49d4, route-1 database
+     - sign-off timing
+     - -64.3 (func SS)
+     - 114 endpoints, 1,525 in all
+     - +5.2
+     - \-
+     - 2
+     - \-
+     - `signoff-1.rst`

@@ -6,7 +6,7 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the placed database of run place-2 (west edge on the left, 119.0 x 178.5 um).
 
-**Status: not signed off.** In the flow, setup is met at SS after placement, the clock tree and global routing, and hold at FF after the clock tree (runs place-2, cts-2). Detailed routing left two M4 spacing violations between abutting macros (route-1); the floorplan now stands stacked macros apart, and that run had not been routed when this was written. No GDS has been streamed and the complete `signoff run signoff/bac.toml` has not yet run. Of its checks, lock, design, bench, mutants and coverage pass on the RTL, and size, structure, crossings, equivalence, the RTL comparison and gate-level simulation pass on the placed database. `signoff/pending` lists the one known misstatement of the locked limits.
+**Status: not signed off.** In the flow, setup is met at SS after placement, the clock tree and global routing, and hold at FF after the clock tree (runs place-2, cts-2). Detailed routing left two M4 spacing violations between abutting macros (route-1); the floorplan now stands stacked macros apart, and that run had not been routed when this was written. No GDS has been streamed and the complete `signoff run signoff/bac.toml` has not yet run. A first sign-off timing run on the route-1 database (signoff-1) met hold in every mode and corner but missed setup by 64 ps at SS in `func`, 75 ps from the global-route figure, and found 21 nets without parasitics and 7 slew misses; each stands in `signoff/pending`. Of its checks, lock, design, bench, mutants and coverage pass on the RTL, and size, structure, crossings, equivalence, the RTL comparison and gate-level simulation pass on the placed database. `signoff/pending` also lists the one known misstatement of the locked limits.
 
 The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
 
@@ -25,7 +25,7 @@ The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives
 | Static IR drop | 2.5% per rail | estimate only, 11.0 mV of 15.75 mV at the worst macro | grid script estimate, not measured |
 | Hold | 8 ps at SS and FF | +10.0 ps of slack at FF after the clock tree, +8.3 ps after global route (flow figures, on top of the 8 ps) | cts-2, feb49d4 |
 | Pre-route RC against extraction | within 10%, M2 to M7 | not yet measured on the block | |
-| Global-route WNS against sign-off WNS | within 25 ps | global route +10.4 ps; no sign-off figure yet | cts-2 |
+| Global-route WNS against sign-off WNS | within 25 ps | +10.4 ps against -64.3 ps, 75 ps apart (missed) | cts-2, signoff-1 |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
