@@ -384,6 +384,12 @@ if {$::env(SIGNOFF_REPORT) eq "" || ![file exists $::env(SIGNOFF_REPORT)]} {
   if {![dict exists $signoff_slack max]} {
     fail "$::env(SIGNOFF_REPORT) gives no figure setup_slack_ns"
   }
+  # the flow times the functional constraints, so the functional figures are shown as well
+  foreach figure {setup_slack_func_SS_ns hold_slack_func_FF_ns} {
+    if {[regexp "\"$figure\": (-?\[0-9.eE+-\]+)" $text -> value]} {
+      puts [format "sign-off %s: %.1f ps" $figure [expr {$value * 1000.0}]]
+    }
+  }
 }
 if {[dict exists $grt_slack max] && [dict exists $signoff_slack max]} {
   # the flow reports in ps, like the kit's liberty, and sign-off in ns

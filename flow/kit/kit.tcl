@@ -242,6 +242,25 @@ proc at_distance {rows column distance what} {
     fail "$what does not reach a spacing of $distance um"
 }
 
+# mean of table columns over the distance to the next wire: on each side it lies k tracks away
+# with probability taken * (1 - taken)^(k - 1), and beyond the table's last row there is none
+proc track_mean {rows columns pitch width taken what} {
+    set first [lindex $rows 0 0]
+    set far [lindex $rows end 0]
+    set mean 0.0
+    set free 1.0
+    for {set k 1} {[set spacing [expr {round(($k * $pitch - $width) * 1e6) / 1e6}]] <= $far} {incr k} {
+        foreach column $columns {
+            set mean [expr {$mean + $free * $taken * [at_distance $rows $column [expr {max($spacing, $first)}] $what]}]
+        }
+        set free [expr {$free * (1.0 - $taken)}]
+    }
+    foreach column $columns {
+        set mean [expr {$mean + $free * [lindex $rows end $column]}]
+    }
+    return $mean
+}
+
 proc rules_table {level context layer_width} {
     global rules_rows rules_width
     set key [list $level $context]
@@ -255,9 +274,10 @@ proc rules_table {level context layer_width} {
 }
 
 # layer rc from the extraction rules
-# Each layer is taken at its default width, between wires on both neighbouring layers, with
-# its neighbours one pitch away edge to edge. That spacing gives the coupling of a layer with
-# about a quarter of its tracks in use, as the routed blocks show.
+# Each layer is taken at its default width, between wires on both neighbouring layers, and
+# its neighbours' spacing follows the track use of a routed block. Each track beside the wire
+# is taken with the probability below, which matched the routed block on M2 to M7.
+set track_taken 0.4
 set rc_lines {}
 set top_level [llength $routing_layers]
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
@@ -265,21 +285,19 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     if {$level == 0 || $level == $top_level} {
         fail "no routing layer $name with a layer above it in $tech_lef"
     }
-    set spacing $pitch($name)
     set context [expr {$level > 1 ? "OVER [expr {$level - 1}] UNDER [expr {$level + 1}]" : "UNDER 2"}]
     set rows [rules_table $level $context $width($name)]
     set what "the table 'Metal $level $context'"
-    set coupling [at_distance $rows 1 $spacing $what]
-    set fringe [at_distance $rows 2 $spacing $what]
+    set side [track_mean $rows {1 2} $pitch($name) $width($name) $track_taken $what]
     set resistance_rows {}
     foreach row [rules_table $level "RESOVER 0" $width($name)] {
         if {[lindex $row 0] > 0 && [lindex $row 0] == [lindex $row 1]} {
             lappend resistance_rows [list [lindex $row 0] [lindex $row 3]]
         }
     }
-    set resistance [at_distance $resistance_rows 1 $spacing "the table 'Metal $level RESOVER 0'"]
+    set resistance [track_mean $resistance_rows 1 $pitch($name) $width($name) $track_taken "the table 'Metal $level RESOVER 0'"]
     # the rules give kohm and pF per um of one side, the liberty kohm and fF
-    set capacitance [expr {2000.0 * ($coupling + $fringe)}]
+    set capacitance [expr {2000.0 * $side}]
     if {$resistance <= 0 || $capacitance <= 0} {
         fail "the extraction rules give $name no positive resistance and capacitance"
     }
@@ -367,6 +385,7 @@ write_lines $out/rc.tcl [concat \
     $rc_lines \
     $via_lines \
     [list \
+        "# signal wires at the mean of M2 to M5, which matched the routed block's mix of layers" \
         "set_wire_rc -signal -layers {M2 M3 M4 M5}" \
         "# clock nets are estimated on m5, whose resistance is well below the platform's clock wire" \
         "set_wire_rc -clock -layer M5"] \

@@ -1,0 +1,244 @@
+==================================
+Correlation record: saddleback-bac
+==================================
+
+The layout stages of ``bac`` time the block before detailed routing on estimated wire parasitics, built from a resistance and capacitance per micron for each metal layer. Sign-off times the routed block on parasitics that OpenRCX extracts with the platform's extraction rules. This record compares the two on the routed block and derives from the comparison the setup and hold margin with which each stage repairs timing. The requirements set two bounds, which ``tests/check_correlation.tcl`` checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Bound
+   * - Pre-route R and C per um against extraction, each layer M2 to M7
+     - within 10%
+   * - Worst setup slack after global routing against sign-off's
+     - within 25 ps
+
+Every figure below comes from the database of run route-1 (netlist of commit feb49d4, layout stages and kit generator of commit 4e885c5) and the sign-off timing of run signoff-1 on it, unless a row says otherwise. Slack is in ps, setup at SS and hold at FF.
+
+Layer RC
+========
+
+Derivation
+----------
+
+``flow/kit/kit.tcl`` writes ``build/kit/rc.tcl`` from the installed kit when the kit is built. For each layer from M1 to M9 it reads the default width and the track pitch from the technology LEF and takes the tables of the extraction rules for a wire of that width with wires on both neighbouring layers (``OVER n-1 UNDER n+1``, ``UNDER 2`` for M1). Resistance is the rules' resistance per micron. Capacitance is twice the coupling and fringe capacitance of one side, averaged over the distance to the next wire on that side. That wire lies on the first track beside it with probability 0.4, on the second with probability 0.4 x 0.6, and so on, and beyond the last row of the table the wire has no neighbour. Via resistances are the platform's. The generator stops and writes nothing when the rules lack a layer's table, when a table's width differs from the LEF's, or when the liberty units are not kohm and fF.
+
+The probability stands for the track use around a routed signal wire. Route-1 uses 10.9% (M2) to 31.6% (M3) of the core's tracks for signal wires, counted over the whole core with the macros, and the rails on M2 and the grid's straps on M5 to M7 take more. Wires also gather where other wires are, so the tracks beside a wire are taken more often than the layer's average. A probability of 0.4 brought every layer of route-1 within 6.2% of extraction. The first version of the generator, which route-1 was built with, placed the neighbours one pitch away, edge to edge, and came out 3.7 to 14.1% low in capacitance.
+
+Result
+------
+
+The extracted values come from a least-squares fit of each signal net's total resistance to its routed length on each layer and its via count per cut, and of its total capacitance to its length on each layer, over 48,257 signal nets. The fit explains 100.00% of the spread of net resistance and 99.19% of net capacitance, and its standard error is at most 0.6% on any layer. Clock nets with the tree's non-default rule are left out, because their double spacing is not the signal estimate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width, pitch (um)
+     - Signal wire (um)
+     - R estimate (ohm/um)
+     - R extracted
+     - C estimate (fF/um)
+     - C extracted
+     - C difference
+     - C difference, first generator
+   * - M2
+     - 0.018, 0.036
+     - 62,387
+     - 29.71
+     - 29.76
+     - 0.1769
+     - 0.1862
+     - -5.0%
+     - -12.4%
+   * - M3
+     - 0.018, 0.036
+     - 180,590
+     - 31.29
+     - 31.29
+     - 0.1848
+     - 0.1880
+     - -1.7%
+     - -14.0%
+   * - M4
+     - 0.024, 0.048
+     - 58,443
+     - 18.04
+     - 18.01
+     - 0.2061
+     - 0.2055
+     - +0.3%
+     - -9.6%
+   * - M5
+     - 0.024, 0.048
+     - 77,867
+     - 18.99
+     - 18.98
+     - 0.2005
+     - 0.2016
+     - -0.5%
+     - -9.3%
+   * - M6
+     - 0.032, 0.064
+     - 65,883
+     - 11.88
+     - 11.87
+     - 0.1902
+     - 0.1814
+     - +4.9%
+     - -3.7%
+   * - M7
+     - 0.032, 0.064
+     - 16,270
+     - 12.51
+     - 12.51
+     - 0.2019
+     - 0.2152
+     - -6.2%
+     - -14.1%
+
+Resistance agrees within 0.2% on every layer for both versions of the generator, since the rules give one resistance per layer whatever the spacing. The platform's own fitted values, which the kit restated before, were 55% (M2), 16% (M3) and 13% (M4) above route-1's extraction in resistance. The fitted via resistances are 17.5 to 17.8 ohm (V1 to V3), 12.3 ohm (V4, V5) and 8.6 ohm (V6), 2 to 5% above the platform's values that the kit keeps.
+
+M1, M8 and M9 carry no signal wire in this block, so their values are derived in the same way but not measured. M8 and M9 get a resistance only because the flow's drop analysis stops without one, and the derived 8.45 and 8.89 ohm/um equal the values that the sign-off tool's notes give for these layers (``signoff help closing``, section asap7). The kit has one set of extraction rules, so the same values serve every corner.
+
+The placement estimate takes the mean of M2 to M5 for every signal wire, 24.51 ohm/um and 0.1921 fF/um. The routed mix of M2 to M7 in route-1, weighted by length, is 23.89 ohm/um and 0.1923 fF/um. Clock wires are estimated on M5.
+
+Before route-1 existed, the generator was checked on the platform's small sample design, routed twice by the stock flow. Its lower layers carry 16 to 22% of their tracks, under 1 um of wire per net on each layer, and almost nothing above M4. There the one-pitch rule came within 10% on M2 and M3 in the second routing (-4.8% and +7.2%) and missed M3 by 0.1 point in the first (+0.5% and +10.1%), while the present rule reads +3.3% to +9.0% on M2 and +22.6% to +25.8% on M3. Neither rule fits its M4, about 100 um in pieces of 1 um whose extracted capacitance moved from 0.150 to 0.131 fF/um between the two routings. A block of that density would need a lower probability, so the value 0.4 holds for blocks built like this one.
+
+Global route against sign-off
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup
+     - Hold
+   * - Global route, as run (first generator)
+     - +10.4
+     - +8.3
+   * - Global route replayed with the present generator
+     - -26.0
+     - +8.5
+   * - Sign-off, ``func``
+     - -64.3
+     - +5.2
+   * - Difference, as run
+     - 74.7
+     - 3.1
+   * - Difference, present generator
+     - 38.3
+     - 3.3
+
+The replay reads the route-1 global-route database, sources the layer RC of the present generator and repeats ``estimate_parasitics -global_routing`` with the flow's SDC. With the first generator's RC the same session gives +10.4 and +8.3, the figures of the run. Timed on sign-off's SPEF, the flow's SDC gives exactly sign-off's -64.3 and +5.2, so the flow's constraints add nothing to the difference. Sign-off's overall figure (``setup_slack_ns``, -3,268 ps) comes from a constraint fault in the shift mode that signoff-1 records, and ``tests/check_correlation.tcl`` compares against that overall figure as the requirement states. The bound of 25 ps is missed by both versions.
+
+The layer values no longer explain the remaining difference. At sign-off's worst endpoint (``u_queue.u_bank2.u_macro/raddr_in[3]``) every stage of the path carries the same load within 4 fF in both timings, but the data path takes 53 ps longer after extraction. The high-fanout select nets on that path have 7 to 23% more total resistance after detailed routing than the global-route estimate gives them, although the total resistance of all nets agrees within 2%. The clock nets carry 21% more capacitance in the estimate than after extraction, because the tree's non-default rule doubles their spacing, and the clock latency reads about 48 ps long (34 to 39 ps with the first generator). Skew differs by 2 to 5 ps, so this part mostly cancels on register paths.
+
+Stage margins
+=============
+
+The margin of a stage must cover how much more slack its own timing shows than sign-off will. Both estimates were replayed on the route-1 database with the present generator and compared endpoint by endpoint with sign-off's timing on its SPEF. The table counts the endpoints with less than 100 ps of setup slack or 30 ps of hold slack at sign-off, and gives estimate minus sign-off, so a positive figure is an optimistic estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, check
+     - Endpoints
+     - Mean
+     - 95th percentile
+     - Largest
+   * - Placement estimate, setup, registers and ports
+     - 1,619
+     - +30.9
+     - +83.0
+     - +94.5
+   * - Placement estimate, setup, macro inputs
+     - 7
+     - +94.1
+     - +106.3
+     - +106.3
+   * - Global route, setup, registers and ports
+     - 1,854
+     - +20.5
+     - +46.9
+     - +52.8
+   * - Global route, setup, macro inputs
+     - 7
+     - +57.2
+     - +78.3
+     - +78.3
+   * - Placement estimate, hold
+     - 2,014
+     - +0.2
+     - +1.4
+     - +7.4
+   * - Global route, hold
+     - 2,022
+     - +0.4
+     - +1.6
+     - +6.0
+
+With the first generator the global-route setup figures for registers were +35.9 mean and +81.4 largest, and the placement estimate's +46.4 and +129.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 10 10 40
+
+   * - Stage
+     - Timing in the stage
+     - Setup margin
+     - Hold margin
+     - Basis
+   * - Placement
+     - Placement estimate, ideal clocks
+     - 30 ps
+     - none
+     - The mean optimism of the placement estimate. Its tail is left to global routing, which sees it, and the tree's skew is not known yet. Hold is not repaired before the tree.
+   * - Clock tree
+     - Placement estimate, built tree
+     - 30 ps
+     - 12 ps
+     - The same estimate as at placement. The estimate read at most 7.4 ps too much hold slack, and about 5 ps more is kept because hold inside a block read 4 to 6 ps worse in flat chip-level timing (``signoff help closing``, section asap7).
+   * - Global route
+     - Global-route estimate
+     - 50 ps
+     - 10 ps
+     - Covers 95% of register endpoints (46.9 ps) and the largest (52.8 ps). The seven SRAM read-address endpoints read 48 to 78 ps optimistic and are left to the repair on extracted parasitics. Hold was at most 6.0 ps optimistic, and 10 ps leaves 4 ps at sign-off for chip-level timing.
+   * - Detailed route
+     - OpenRCX with the sign-off rules
+     - 10 ps
+     - 6 ps
+     - Extraction with the sign-off rules gave sign-off's figures exactly. The margin covers the rerouting of the nets that a repair changes, which moved slack by up to 7 ps in the sign-off tool's notes, and the chip-level hold allowance.
+   * - ECO
+     - Sign-off's SPEF, changed nets rerouted
+     - 10 ps
+     - 6 ps
+     - As for detailed route.
+
+The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clock tree and 10 ps and 8 ps at global route. The 8 ps hold margin at global route left 5.2 ps at sign-off, within the 6.0 ps of optimism measured.
+
+Measured and estimated
+======================
+
+Measured on route-1 are the layer R and C of M2 to M7, the via resistances of V1 to V6, the slack of the global-route stage as run, sign-off's slack, and the replayed estimates and their endpoint differences. The replays are not a run with the present generator. The flow repairs differently on the new RC, so the global-route difference of 38.3 ps and the margins above must be measured again on the first routed run built with it.
+
+Figures at the SRAM inputs (the macro rows above, sign-off's worst endpoint and the 53 ps of that path) rest on the typical-only SRAM views and are estimates. In signoff-1 the macros' clock nets were among the 21 nets without full parasitics, so the SRAM capture clock is also an estimate there. The register rows of the endpoint table touch no macro.
+
+The margins of detailed route and ECO are estimates. The flow's detailed-route stage has no timing repair yet, and no ECO has run. The chip-level hold allowance and the rerouting figure come from the sign-off tool's notes, not from this block.
+
+The clock-tree stage's own slack was not compared with sign-off, because its netlist differs from the final one. The replay of the placement estimate on the final netlist stands in for it.
+
+Running the check
+=================
+
+The check extracts the database with the platform's rules, fits the layer values, reads the first ``worst slack max`` and ``worst slack min`` lines of the global-route report and the figures of sign-off's ``report.json``, and exits nonzero on any miss or on any input that it cannot read. ``RC`` replaces the kit's ``rc.tcl`` and ``CORRELATION_DIR`` the folder of the SPEF.
+
+::
+
+   ODB=build/pnr/6_final.odb GRT_REPORT=build/pnr/5_1_grt.rpt \
+   SIGNOFF_REPORT=build/signoff/bac/report.json \
+   openroad -no_init -no_splash -threads 4 -exit tests/check_correlation.tcl
+
+On route-1 and signoff-1 it passes every layer with the present generator and fails the slack bound. With the first generator's ``rc.tcl`` as ``RC`` it fails M2, M3 and M7 as well.

@@ -24,7 +24,7 @@ The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives
 | SLVT share | at most 25% of cells | 0.16% after placement | place-2, feb49d4 |
 | Static IR drop | 2.5% per rail | estimate only, 11.0 mV of 15.75 mV at the worst macro | grid script estimate, not measured |
 | Hold | 8 ps at SS and FF | +10.0 ps of slack at FF after the clock tree, +8.3 ps after global route (flow figures, on top of the 8 ps) | cts-2, feb49d4 |
-| Pre-route RC against extraction | within 10%, M2 to M7 | not yet measured on the block | |
+| Pre-route RC against extraction | within 10%, M2 to M7 | within 6.2% on every layer, current generator against the route-1 extraction (no run built with it yet) | signoff-1, doc/correlation.rst |
 | Global-route WNS against sign-off WNS | within 25 ps | +10.4 ps against -64.3 ps, 75 ps apart (missed) | cts-2, signoff-1 |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
