@@ -24,7 +24,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck scan-shift check-slvt signoff ci check-floorplan clean FORCE
+.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation signoff ci check-floorplan clean FORCE
 
 all: finish
 
@@ -102,10 +102,15 @@ bench:
 	$(SIGNOFF) run signoff/bac.toml --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
 # sign-off and ci
+# The command judges the routed block, and the project's own scripts the targets
+# that it does not measure. Every step runs, and any failure fails the target.
 signoff: finish
 	status=0; \
 	$(SIGNOFF) run signoff/bac.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bac || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-shift-final || status=1; \
+	$(MAKE) --no-print-directory check-slvt || status=1; \
+	$(MAKE) --no-print-directory check-correlation || status=1; \
 	exit $$status
 
 ci:
@@ -122,7 +127,14 @@ xcheck:
 scan-shift: $(PNR_DIR)/3_scan.odb
 	tests/scan_shift.sh $(PNR_DIR)/3_scan.odb $(PNR_DIR)/scan_chains.txt
 
-check-slvt:
+scan-shift-final: $(PNR_DIR)/6_final.odb
+	SCAN_SHIFT_DIR=build/scan_shift_final tests/scan_shift.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt
+
+check-correlation: $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_1_grt_func.rpt
+	ODB=$(PNR_DIR)/6_final.odb GRT_REPORT=$(PNR_DIR)/5_1_grt_func.rpt SIGNOFF_REPORT=$(SIGNOFF_DIR)/bac/report.json \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/check_correlation.tcl
+
+check-slvt: $(PNR_DIR)/6_final.odb
 	ODB=$(PNR_DIR)/6_final.odb $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/check_slvt.tcl
 
 check-floorplan: ci-place

@@ -11,7 +11,7 @@ PNR_SDC := $(wildcard constraints/bac_flow.sdc constraints/bac_clocks_func.sdc c
     constraints/bac_ports_func.sdc) /opt/signoff/sdc.tcl
 CI_ODB := $(PNR_DIR)/3_scan.odb
 
-.PHONY: floorplan scan place cts grt route finish handoff ci-place
+.PHONY: floorplan scan place cts grt route eco finish handoff ci-place
 
 floorplan: $(PNR_DIR)/2_1_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
@@ -19,6 +19,7 @@ place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
 handoff: $(addprefix $(HANDOFF_DIR)/bac,.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .gds)
 ci-place: $(CI_ODB)
@@ -66,14 +67,32 @@ $(PNR_DIR)/.grt_inputs: FORCE $(PNR_DIR)/5_cts.odb
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/.grt_inputs
 	$(call pnr_stage,flow/scripts/grt.tcl,$(PNR_DIR)/5_1_grt.log,$(ROUTE_THREADS))
 
+$(PNR_DIR)/.grt_report_inputs: FORCE $(PNR_DIR)/5_1_grt.odb
+	$(call stamp,flow/scripts/grt_report.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT) $(PNR_SDC),4)
+
+$(PNR_DIR)/5_1_grt_func.rpt: $(PNR_DIR)/.grt_report_inputs
+	$(call pnr_stage,flow/scripts/grt_report.tcl,$(PNR_DIR)/5_1_grt_report.log,4)
+
 $(PNR_DIR)/.route_inputs: FORCE $(PNR_DIR)/5_1_grt.odb
 	$(call stamp,flow/scripts/route.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT),$(ROUTE_THREADS))
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/.route_inputs
 	$(call pnr_stage,flow/scripts/route.tcl,$(PNR_DIR)/5_2_route.log,$(ROUTE_THREADS))
 
-$(PNR_DIR)/.finish_inputs: FORCE $(PNR_DIR)/5_2_route.odb
-	$(call stamp,flow/scripts/finish.tcl $(PNR_DIR)/5_2_route.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+$(PNR_DIR)/.extract_inputs: FORCE $(PNR_DIR)/5_2_route.odb
+	$(call stamp,flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_KIT) $(KIT_PLATFORM)/rcx_patterns.rules,$(ROUTE_THREADS))
+
+$(PNR_DIR)/5_2_route.spef: $(PNR_DIR)/.extract_inputs
+	$(call pnr_stage,flow/scripts/extract.tcl,$(PNR_DIR)/5_2_extract.log,$(ROUTE_THREADS))
+
+$(PNR_DIR)/.eco_inputs: FORCE $(PNR_DIR)/5_2_route.spef
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/.eco_inputs
+	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(ROUTE_THREADS))
+
+$(PNR_DIR)/.finish_inputs: FORCE $(PNR_DIR)/5_3_eco.odb
+	$(call stamp,flow/scripts/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/.finish_inputs
 	$(call pnr_stage,flow/scripts/finish.tcl,$(PNR_DIR)/6_final.log,$(ROUTE_THREADS))

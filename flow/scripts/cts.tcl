@@ -261,10 +261,10 @@ report_worst_slack -min
 report_tns -min
 
 # repair
-# SLVT is freed for setup repair alone. The margins cover the step from the
-# placement estimate to global routing.
-set setup_margin 20
-set hold_margin 10
+# SLVT is freed for setup repair alone. The margins are the clock tree's in the
+# correlation record.
+set setup_margin 30
+set hold_margin 12
 unset_dont_use $::kit(setup_cells)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_dont_use $::kit(setup_cells)

@@ -1,6 +1,6 @@
 source build/kit/setup.tcl
 set_thread_count 8
-read_db build/pnr/5_2_route.odb
+read_db build/pnr/5_3_eco.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
 global_connect

@@ -26,9 +26,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair
-# slvt cells are freed for this step alone; the margin covers the gap between the
-# placement estimate and extraction until the correlation record gives a figure
-set setup_margin 25
+# slvt cells are freed for this step alone; the margin is the placement estimate's
+# mean optimism in the correlation record
+set setup_margin 30
 unset_dont_use $::kit(setup_cells)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_dont_use $::kit(setup_cells)
