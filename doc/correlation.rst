@@ -107,6 +107,59 @@ The placement estimate takes the mean of M2 to M5 for every signal wire, 24.51 o
 
 Before route-1 existed, the generator was checked on the platform's small sample design, routed twice by the stock flow. Its lower layers carry 16 to 22% of their tracks, under 1 um of wire per net on each layer, and almost nothing above M4. There the one-pitch rule came within 10% on M2 and M3 in the second routing (-4.8% and +7.2%) and missed M3 by 0.1 point in the first (+0.5% and +10.1%), while the present rule reads +3.3% to +9.0% on M2 and +22.6% to +25.8% on M3. Neither rule fits its M4, about 100 um in pieces of 1 um whose extracted capacitance moved from 0.150 to 0.131 fF/um between the two routings. A block of that density would need a lower probability, so the value 0.4 holds for blocks built like this one.
 
+First run built with the present generator
+------------------------------------------
+
+Run route-2 is the first routed block whose stages estimated wires with the present generator. The same fit over its 48,822 signal nets (``tests/check_correlation.tcl`` on ``5_2_route.odb``, before the ECO) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Signal wire (um)
+     - R difference
+     - C estimate (fF/um)
+     - C extracted
+     - C difference
+   * - M2
+     - 64,087
+     - -0.1%
+     - 0.1769
+     - 0.1862
+     - -5.0%
+   * - M3
+     - 184,276
+     - +0.0%
+     - 0.1848
+     - 0.1878
+     - -1.6%
+   * - M4
+     - 60,008
+     - +0.2%
+     - 0.2061
+     - 0.2044
+     - +0.9%
+   * - M5
+     - 78,353
+     - +0.0%
+     - 0.2005
+     - 0.2012
+     - -0.3%
+   * - M6
+     - 63,274
+     - +0.1%
+     - 0.1902
+     - 0.1796
+     - +5.9%
+   * - M7
+     - 16,108
+     - +0.0%
+     - 0.2019
+     - 0.2152
+     - -6.2%
+
+Every layer is within 10%. The routed mix of M2 to M7 is 24.01 ohm/um and 0.1918 fF/um against the placement estimate's 24.51 and 0.1921. The check failed as a whole on that run, correctly, because no sign-off report of route-2 existed to compare slack with.
+
 Global route against sign-off
 =============================
 
@@ -135,6 +188,8 @@ Global route against sign-off
 The replay reads the route-1 global-route database, sources the layer RC of the present generator and repeats ``estimate_parasitics -global_routing`` with the flow's SDC. With the first generator's RC the same session gives +10.4 and +8.3, the figures of the run. Timed on sign-off's SPEF, the flow's SDC gives exactly sign-off's -64.3 and +5.2, so the flow's constraints add nothing to the difference. Sign-off's overall figure (``setup_slack_ns``, -3,268 ps) comes from a constraint fault in the shift mode that signoff-1 records, and ``tests/check_correlation.tcl`` compares against that overall figure as the requirement states. The bound of 25 ps is missed by both versions.
 
 The layer values no longer explain the remaining difference. At sign-off's worst endpoint (``u_queue.u_bank2.u_macro/raddr_in[3]``) every stage of the path carries the same load within 4 fF in both timings, but the data path takes 53 ps longer after extraction. The high-fanout select nets on that path have 7 to 23% more total resistance after detailed routing than the global-route estimate gives them, although the total resistance of all nets agrees within 2%. The clock nets carry 21% more capacitance in the estimate than after extraction, because the tree's non-default rule doubles their spacing, and the clock latency reads about 48 ps long (34 to 39 ps with the first generator). Skew differs by 2 to 5 ps, so this part mostly cancels on register paths.
+
+Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off has not timed route-2, so this is the flow's own figure, not the bounded one. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
 
 Stage margins
 =============
@@ -217,7 +272,7 @@ With the first generator the global-route setup figures for registers were +35.9
      - 6 ps
      - As for detailed route.
 
-The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clock tree and 10 ps and 8 ps at global route. The 8 ps hold margin at global route left 5.2 ps at sign-off, within the 6.0 ps of optimism measured.
+The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clock tree and 10 ps and 8 ps at global route. From route-2 on they use the margins of this table. The 8 ps hold margin at global route left 5.2 ps at sign-off, within the 6.0 ps of optimism measured.
 
 Measured and estimated
 ======================
@@ -237,7 +292,7 @@ The check extracts the database with the platform's rules, fits the layer values
 
 ::
 
-   ODB=build/pnr/6_final.odb GRT_REPORT=build/pnr/5_1_grt.rpt \
+   ODB=build/pnr/6_final.odb GRT_REPORT=build/pnr/5_1_grt_func.rpt \
    SIGNOFF_REPORT=build/signoff/bac/report.json \
    openroad -no_init -no_splash -threads 4 -exit tests/check_correlation.tcl
 

@@ -97,3 +97,43 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 2
      - \-
      - `signoff-1.rst`
+   * - place-3
+     - feb49d4, 4 pools, 43,104 cells (newer Yosys)
+     - placement
+     - +33.2
+     - 0
+     - -4.5
+     - \-
+     - \-
+     - 11,937 um2
+     - `route-2.rst`
+   * - cts-3
+     - as place-3
+     - clock tree
+     - +23.1
+     - 0
+     - +11.9
+     - \-
+     - \-
+     - 12,487 um2
+     - `route-2.rst`
+   * - grt-2
+     - as place-3
+     - global route
+     - +4.5 (flow SDC), +14.2 (func)
+     - 0
+     - +10.6
+     - 0
+     - \-
+     - 12,511 um2
+     - `route-2.rst`
+   * - route-2
+     - as place-3
+     - detailed route, extracted in the ECO session
+     - -10.8
+     - -28.4
+     - +2.4
+     - 0
+     - 0
+     - 12,511 um2 (before route)
+     - `route-2.rst`

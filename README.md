@@ -6,7 +6,7 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the placed database of run place-2 (west edge on the left, 119.0 x 178.5 um).
 
-**Status: not signed off.** In the flow, setup is met at SS after placement, the clock tree and global routing, and hold at FF after the clock tree (runs place-2, cts-2). Detailed routing left two M4 spacing violations between abutting macros (route-1); the floorplan now stands stacked macros apart, and that run had not been routed when this was written. No GDS has been streamed and the complete `signoff run signoff/bac.toml` has not yet run. A first sign-off timing run on the route-1 database (signoff-1) met hold in every mode and corner but missed setup by 64 ps at SS in `func`, 75 ps from the global-route figure, and found 21 nets without parasitics and 7 slew misses; each stands in `signoff/pending`. Of its checks, lock, design, bench, mutants and coverage pass on the RTL, and size, structure, crossings, equivalence, the RTL comparison and gate-level simulation pass on the placed database. `signoff/pending` also lists the one known misstatement of the locked limits.
+**Status: not signed off.** Run route-2 rebuilt the flow from an empty build folder with the stage margins of the correlation record and routed the block to 0 router violations on M2 to M7 (`runs/route-2.rst`). Extracted in the flow, it misses setup at SS by 10.8 ps (queue bank read addresses at the end of a gain-buffer chain) and leaves 33 pins over the 320 ps slew limit; the ECO stage repairs on that extraction and was rerouting when this was written. The complete `signoff run signoff/bac.toml` has not yet run on route-2, so no figure below is signed off. The last sign-off timing run, on route-1 (signoff-1), missed setup by 64 ps and found 21 nets without parasitics; the cause of the second, buffers named after their nets, is now removed in the flow. Lock, design, bench, mutants and coverage pass on the RTL (run of 2026-12-24), and size, structure, crossings, equivalence, the RTL comparison and gate-level simulation passed on the placed database. Every miss stands in `signoff/pending`, which also lists the one known misstatement of the locked limits.
 
 The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
 
@@ -14,18 +14,18 @@ The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | setup WNS +10.4 ps, TNS 0, after global route (flow figure; not signed off) | cts-2, feb49d4 |
+| Core clock | 850 MHz (1.176 ns) at SS | setup WNS -10.8 ps, TNS -28.4 ps, routed block extracted in the flow (not signed off); sign-off -64.3 ps on route-1 | route-2, signoff-1, feb49d4 |
 | Counter updates per cycle | 100% | 100.0% | bench workload, feb49d4 |
 | Decision latency | at most 6 cycles | 5 cycles | bench workload, feb49d4 |
 | Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,086 | synth-1, feb49d4 |
 | Macro area | 5,050 to 5,062 um2 | 5,056.1 um2 | place-2, feb49d4 |
 | Starting utilisation | 52% | 51.98% | place-2, feb49d4 |
 | Outline | 3:2, west edge long | 119.016 x 178.524 um die | place-2, feb49d4 |
-| SLVT share | at most 25% of cells | 0.16% after placement | place-2, feb49d4 |
+| SLVT share | at most 25% of cells | 0.3% after placement (116 of 44,812 cells) | route-2 (place-3), feb49d4 |
 | Static IR drop | 2.5% per rail | estimate only, 11.0 mV of 15.75 mV at the worst macro | grid script estimate, not measured |
-| Hold | 8 ps at SS and FF | +10.0 ps of slack at FF after the clock tree, +8.3 ps after global route (flow figures, on top of the 8 ps) | cts-2, feb49d4 |
-| Pre-route RC against extraction | within 10%, M2 to M7 | within 6.2% on every layer, current generator against the route-1 extraction (no run built with it yet) | signoff-1, doc/correlation.rst |
-| Global-route WNS against sign-off WNS | within 25 ps | +10.4 ps against -64.3 ps, 75 ps apart (missed) | cts-2, signoff-1 |
+| Hold | 8 ps at SS and FF | +2.4 ps of slack at FF on the routed block extracted in the flow, on top of the 8 ps; sign-off +5.2 ps on route-1 | route-2, signoff-1, feb49d4 |
+| Pre-route RC against extraction | within 10%, M2 to M7 | within 6.2% on every layer (M7 -6.2%, M6 +5.9% in capacitance), on the routed block of the first run built with the current generator | route-2, doc/correlation.rst |
+| Global-route WNS against sign-off WNS | within 25 ps | +14.2 ps (func) against -10.8 ps extracted in the flow, 25.0 ps apart; not yet against sign-off. On route-1 75 ps apart (missed) | route-2, signoff-1 |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
