@@ -189,7 +189,21 @@ The replay reads the route-1 global-route database, sources the layer RC of the 
 
 The layer values no longer explain the remaining difference. At sign-off's worst endpoint (``u_queue.u_bank2.u_macro/raddr_in[3]``) every stage of the path carries the same load within 4 fF in both timings, but the data path takes 53 ps longer after extraction. The high-fanout select nets on that path have 7 to 23% more total resistance after detailed routing than the global-route estimate gives them, although the total resistance of all nets agrees within 2%. The clock nets carry 21% more capacitance in the estimate than after extraction, because the tree's non-default rule doubles their spacing, and the clock latency reads about 48 ps long (34 to 39 ps with the first generator). Skew differs by 2 to 5 ps, so this part mostly cancels on register paths.
 
-Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off has not timed route-2, so this is the flow's own figure, not the bounded one. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route (func)
+     - Routed, extracted, before the ECO
+     - Sign-off, func SS
+     - Global route against sign-off
+   * - route-2, signoff-2
+     - +14.2
+     - -10.8
+     - +11.7
+     - 2.5
+
+Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off then timed the block after the ECO (run signoff-2) at +11.7 ps, so the bounded comparison passes at 2.5 ps. It passes because the ECO repaired the 22 ps that extraction showed, not because the global-route estimate became exact, and a block routed without that ECO would stand 25.0 ps from it. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
 
 Stage margins
 =============

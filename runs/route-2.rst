@@ -45,8 +45,8 @@ The flow was rebuilt from a clean build folder on the frozen RTL, with the layer
    * - ECO (eco-1), repaired on the SPEF
      - +10.2 (estimate)
      - +6.4 (estimate)
-     - \-
-     - 5 buffers, 24 resized, 4 hold buffers, 85 nets rerouted
+     - 12,513 um2
+     - 5 buffers, 24 resized, 4 hold buffers, 85 nets rerouted to 0 violations
 
 Figures are from the stage logs in ``build/pnr``, at SS for setup and FF for hold, with the flow SDC unless marked func. The func figure holds ``scan_en`` and ``test_mode`` at 0 (``flow/scripts/grt_report.tcl``), because the flow's own paths from those ports (to the fabric clock gates' test enables) are the worst in the flow SDC and exist in no sign-off mode.
 
@@ -63,6 +63,24 @@ Global route reported +14.2 ps in func and the extracted routed block -10.8 ps, 
                47.2   16.9 1386.2 v u_queue.u_bank1.u_macro/raddr_in[3] (fakeregfile_128x64)
                             -10.8   slack (VIOLATED)
 
+Congestion
+==========
+
+Global route ended without overflow (``build/pnr/5_1_grt.log``, before repair):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              587047        159883           27.24%             0 /  0 /  0
+   M3              751844        337273           44.86%             0 /  0 /  0
+   M4              576079         60213           10.45%             0 /  0 /  0
+   M5              621284        133810           21.54%             0 /  0 /  0
+   M6              507230        107467           21.19%             0 /  0 /  0
+   M7              567522         25661            4.52%             0 /  0 /  0
+   Total          3611006        824307           22.83%             0 /  0 /  0
+
+The congestion map (``build/pnr/5_1_grt_congestion.png``) is hottest in the ingress channel just west of column I2 and the egress channel just east of column E1, beside the two middle columns, and along the PFC strip in the north.
+
 Detailed routing
 ================
 
@@ -78,4 +96,6 @@ ECO
 
 ``flow/scripts/extract.tcl`` extracts the routed block in a session of its own, and ``flow/scripts/eco.tcl`` repairs on that SPEF, with the placement estimate on nets that the repair changes (the global-route estimate stopped with RSZ-0074 on the routed database). It left 8 pins over the 320 ps slew limit, up to 341 ps, on three nets that gain buffering drove with one ``BUFx24`` over 20 to 48 loads across about 90 x 110 um. ``repair_design`` on the SPEF buffered three of nine such nets and judged the rest met.
 
-The ECO removes every filler and decap and places them again after the repair, and its detailed route began with 2,106 violations, 307 of them M1 spacing and 526 M2 spacing, so its first iterations took as long as those of the full route.
+The ECO removes every filler and decap and places them again after the repair, and its detailed route began with 2,106 violations, 307 of them M1 spacing and 526 M2 spacing, so its first iterations took as long as those of the full route. It went from 2,106 to 913, 887, 29, 7 and 0 violations and took 1 h 43 min for 35 new or resized cells and 85 rerouted nets. The next ECO should remove only the fill under the cells that it places. The finish stage then wrote 6_final with 29,238 decap, 27,421 filler and 4,900 tap cells and 12,513 um2 of cells (61%), and streamed the GDS.
+
+``runs/route-2.png`` is ``build/pnr/6_final.png`` from ``flow/scripts/finish.tcl``, reduced with ``convert -resize 400x -colors 64``.

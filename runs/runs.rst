@@ -137,3 +137,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 12,511 um2 (before route)
      - `route-2.rst`
+   * - eco-1
+     - as place-3
+     - ECO on the extracted route-2, rerouted
+     - +10.2 (estimate before rerouting)
+     - 0
+     - +6.4 (estimate)
+     - \-
+     - 0
+     - 12,513 um2
+     - `route-2.rst`
+   * - signoff-2
+     - feb49d4, eco-1 database
+     - complete sign-off run, both modes
+     - +11.7 (func SS)
+     - 0
+     - +6.4 (FF)
+     - \-
+     - 0
+     - 7,314 um2 (sign-off's count, no fill or taps)
+     - `signoff-2.rst`

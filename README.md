@@ -2,11 +2,11 @@
 
 saddleback-bac is the shared-buffer admission and occupancy accounting block of one traffic-manager partition of a data-center switch. It admits or drops every packet from the ingress pipeline within five cycles, keeps the occupancy of 512 queues, 512 priority groups with their headroom, 64 ingress and 64 egress ports and the service pools, raises PFC XOFF for each priority group, credits the releases of the queue manager, and gives software its profiles and counts over AHB-Lite. It is built flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 18 SRAM macros.
 
-<img src="runs/place.png" width="240" alt="placed block: four macro columns, PFC strip along the north edge">
+<img src="runs/route-2.png" width="240" alt="routed block: four macro columns, PFC strip along the north edge">
 
-The picture is the placed database of run place-2 (west edge on the left, 119.0 x 178.5 um).
+The picture is the routed database of run route-2 after its ECO (west edge on the left, 119.016 x 178.524 um).
 
-**Status: not signed off.** Run route-2 rebuilt the flow from an empty build folder with the stage margins of the correlation record and routed the block to 0 router violations on M2 to M7 (`runs/route-2.rst`). Extracted in the flow, it misses setup at SS by 10.8 ps (queue bank read addresses at the end of a gain-buffer chain) and leaves 33 pins over the 320 ps slew limit; the ECO stage repairs on that extraction and was rerouting when this was written. The complete `signoff run signoff/bac.toml` has not yet run on route-2, so no figure below is signed off. The last sign-off timing run, on route-1 (signoff-1), missed setup by 64 ps and found 21 nets without parasitics; the cause of the second, buffers named after their nets, is now removed in the flow. Lock, design, bench, mutants and coverage pass on the RTL (run of 2026-12-24), and size, structure, crossings, equivalence, the RTL comparison and gate-level simulation passed on the placed database. Every miss stands in `signoff/pending`, which also lists the one known misstatement of the locked limits.
+**Status: not signed off.** The complete `signoff run signoff/bac.toml` on the routed, ECO'd block of run route-2 (run signoff-2, `runs/signoff-2.rst`) passes every check in both modes but one: 8 pins exceed the 320 ps slew limit, by up to 21 ps, on three nets that placement buffered by gain. Setup is met at SS by 11.7 ps and hold at FF by 6.4 ps on top of the 8 ps uncertainty; routing, DRC, LVS, power, IR drop (0.99%), crossings, equivalence and gate-level simulation pass. The slew miss stands in `signoff/pending` with the one known misstatement of the locked limits. The project's own scripts (floorplan, scan shift on the final netlist, SLVT share, correlation) pass on the same run.
 
 The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
 
@@ -14,18 +14,20 @@ The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | setup WNS -10.8 ps, TNS -28.4 ps, routed block extracted in the flow (not signed off); sign-off -64.3 ps on route-1 | route-2, signoff-1, feb49d4 |
+| Core clock | 850 MHz (1.176 ns) at SS | setup slack +11.7 ps at SS in func, TNS 0 (sign-off) | signoff-2, feb49d4 |
 | Counter updates per cycle | 100% | 100.0% | bench workload, feb49d4 |
 | Decision latency | at most 6 cycles | 5 cycles | bench workload, feb49d4 |
 | Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,086 | synth-1, feb49d4 |
 | Macro area | 5,050 to 5,062 um2 | 5,056.1 um2 | place-2, feb49d4 |
 | Starting utilisation | 52% | 51.98% | place-2, feb49d4 |
 | Outline | 3:2, west edge long | 119.016 x 178.524 um die | place-2, feb49d4 |
-| SLVT share | at most 25% of cells | 0.3% after placement (116 of 44,812 cells) | route-2 (place-3), feb49d4 |
-| Static IR drop | 2.5% per rail | estimate only, 11.0 mV of 15.75 mV at the worst macro | grid script estimate, not measured |
-| Hold | 8 ps at SS and FF | +2.4 ps of slack at FF on the routed block extracted in the flow, on top of the 8 ps; sign-off +5.2 ps on route-1 | route-2, signoff-1, feb49d4 |
-| Pre-route RC against extraction | within 10%, M2 to M7 | within 6.2% on every layer (M7 -6.2%, M6 +5.9% in capacitance), on the routed block of the first run built with the current generator | route-2, doc/correlation.rst |
-| Global-route WNS against sign-off WNS | within 25 ps | +14.2 ps (func) against -10.8 ps extracted in the flow, 25.0 ps apart; not yet against sign-off. On route-1 75 ps apart (missed) | route-2, signoff-1 |
+| SLVT share | at most 25% of cells | 1.21% (597 of 49,156 cells) | signoff-2, feb49d4 |
+| Static IR drop | 2.5% per rail | VDD 0.99%, VSS 0.97% at 140.1 mW (macro power an estimate) | signoff-2, feb49d4 |
+| Hold | 8 ps at SS and FF | +6.4 ps of slack at FF and +28.1 ps at SS on top of the 8 ps, both modes (sign-off) | signoff-2, feb49d4 |
+| Slew | Liberty's 320 ps | 341 ps at FF on 8 pins (missed) | signoff-2, feb49d4 |
+| Routing, DRC, LVS | clean | 0 router violations; 0 DRC violations judged; LVS by tracing the GDS to the cells' pins (the kit has no LVS deck), 0 opens and 0 shorts | signoff-2, feb49d4 |
+| Pre-route RC against extraction | within 10%, M2 to M7 | within 6.3% on every layer (M7 -6.3% in capacitance) | signoff-2, doc/correlation.rst |
+| Global-route WNS against sign-off WNS | within 25 ps | +14.2 ps against +11.7 ps, 2.5 ps apart; before the ECO the routed block read -10.8 ps, 25.0 ps from global route | route-2, signoff-2 |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
@@ -52,5 +54,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the four-state check, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
 | `make synth`, `make place` | synthesis and the layout stages up to placement |
 | `make signoff` | every stage to GDS, then `signoff run signoff/bac.toml` and the own checks |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a Liberty model for SS and FF, and the SDC of each mode |
 
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
