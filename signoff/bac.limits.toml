@@ -108,3 +108,9 @@ max = 6
 figure = "macro_area_um2"
 min = 5050.0
 max = 5062.0
+
+# outline at RTL freeze: 52% starting utilisation gives a 119.016 x 178.524 um die (3:2, west edge long)
+[[goal]]
+figure = "die_area_um2"
+min = 21030.0
+max = 21460.0
