@@ -33,7 +33,14 @@ module bac #(
 );
 
   // initialisation
-  logic       init_active;
+  // one copy of the initialiser's ready flop for each memory engine (bac_init)
+  localparam int INIT_PROFILES = 0;
+  localparam int INIT_QUEUE    = 1;
+  localparam int INIT_PG       = 2;
+  localparam int INIT_HEADROOM = 3;
+  localparam int INIT_IPORT    = 4;
+  localparam int INIT_EPORT    = 5;
+  logic [5:0] init_active;
   logic [7:0] init_address;
   logic       release_ready;
   logic       ready;
@@ -286,7 +293,7 @@ module bac #(
 
   bac_profiles u_profiles (
     .clk             (clk),
-    .init_active     (init_active),
+    .init_active     (init_active[INIT_PROFILES]),
     .init_address    (init_address),
     .a_read          (a_read),
     .a_queue         (a_queue),
@@ -357,7 +364,7 @@ module bac #(
   ) u_queue (
     .clk               (clk),
     .rst_n             (rst_n),
-    .init_active       (init_active),
+    .init_active       (init_active[INIT_QUEUE]),
     .init_address      (init_address[6:0]),
     .a_read            (a_read),
     .a_write           (a_write_queue),
@@ -397,7 +404,7 @@ module bac #(
   ) u_pg (
     .clk               (clk),
     .rst_n             (rst_n),
-    .init_active       (init_active),
+    .init_active       (init_active[INIT_PG]),
     .init_address      (init_address[6:0]),
     .a_read            (a_read),
     .a_write           (a_write_pg),
@@ -433,7 +440,7 @@ module bac #(
   bac_headroom_engine u_headroom (
     .clk               (clk),
     .rst_n             (rst_n),
-    .init_active       (init_active),
+    .init_active       (init_active[INIT_HEADROOM]),
     .init_address      (init_address[5:0]),
     .a_read            (a_read),
     .a_write           (a_write_headroom),
@@ -461,7 +468,7 @@ module bac #(
   bac_port_engine u_iport (
     .clk             (clk),
     .rst_n           (rst_n),
-    .init_active     (init_active),
+    .init_active     (init_active[INIT_IPORT]),
     .init_address    (init_address[5:0]),
     .a_read          (a_read),
     .a_write         (a_write_iport),
@@ -483,7 +490,7 @@ module bac #(
   bac_port_engine u_eport (
     .clk             (clk),
     .rst_n           (rst_n),
-    .init_active     (init_active),
+    .init_active     (init_active[INIT_EPORT]),
     .init_address    (init_address[5:0]),
     .a_read          (a_read),
     .a_write         (a_write_eport),

@@ -1,7 +1,9 @@
-module bac_init (
-  input  logic       clk,
-  input  logic       rst_n,
-  output logic       init_active,
+module bac_init #(
+  parameter int COPIES = 6
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [COPIES-1:0] init_active,
   output logic [7:0] init_address,
   output logic       release_ready,
   output logic       ready
@@ -29,7 +31,24 @@ module bac_init (
     end
   end
 
-  assign init_active = ~ready;
+  // One copy of the ready flop for each memory engine, so that each engine's
+  // write selects are driven from a flop placed beside its own macro column
+  // rather than by one net across the four columns. Every copy takes the value
+  // of ready at every edge. Synthesis keeps the copies apart (flow/synth/synth.tcl).
+  logic [COPIES-1:0] ready_copy;
+
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_copy[i] <= 1'b0;
+      end
+      else begin
+        ready_copy[i] <= count[8];
+      end
+    end
+  end
+
+  assign init_active = ~ready_copy;
   assign init_address = count[7:0];
   assign release_ready = count[8];
 

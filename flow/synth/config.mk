@@ -27,3 +27,5 @@ export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_SCRIPT = flow/synth/synth.tcl
 export CLOCK_GATE_CELL = $(KIT_CLOCK_GATE)
 export CLOCK_GATE_MIN_FLOPS = 8
+# the initialiser's ready flop and its copies, one for each memory engine
+export SYNTH_KEEP_REGISTERS = u_init.ready u_init.ready_copy

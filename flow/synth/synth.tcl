@@ -4,7 +4,17 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # generic, flat
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+# Registers that the RTL copies on purpose, one for each load group, would be
+# merged back into one by opt_merge: after elaboration they are marked keep,
+# by the names that $::env(SYNTH_KEEP_REGISTERS) lists.
+synth -flatten -run :coarse {*}$synth_args
+yosys proc
+flatten
+foreach name $::env(SYNTH_KEEP_REGISTERS) {
+  select -assert-min 1 w:$name %ci1:+\[Q\] t:\$*dff* %i
+  setattr -set keep 1 w:$name %ci1:+\[Q\] t:\$*dff* %i
+}
+synth -flatten -run coarse:fine {*}$synth_args
 
 # no large memory may be left to flops
 json -o $::env(RESULTS_DIR)/mem.json
