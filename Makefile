@@ -128,7 +128,7 @@ scan-shift: $(PNR_DIR)/3_scan.odb
 	tests/scan_shift.sh $(PNR_DIR)/3_scan.odb $(PNR_DIR)/scan_chains.txt
 
 scan-shift-final: $(PNR_DIR)/6_final.odb
-	SCAN_SHIFT_DIR=build/scan_shift_final tests/scan_shift.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt
+	SCAN_SHIFT_DIR=build/scan_shift_final tests/scan_shift.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains_cts.txt
 
 check-correlation: $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_1_grt_func.rpt
 	ODB=$(PNR_DIR)/6_final.odb GRT_REPORT=$(PNR_DIR)/5_1_grt_func.rpt SIGNOFF_REPORT=$(SIGNOFF_DIR)/bac/report.json \

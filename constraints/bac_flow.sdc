@@ -6,3 +6,7 @@ source constraints/bac_ports_func.sdc
 # held at 1 passes no edge in OpenSTA, so the shift paths behind it would get no hold repair.
 set_input_delay {*}$core -max 588 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+# Every repair stage keeps a net to 20 loads, so that no single buffer serves loads
+# spread across several macro columns. Sign-off has no fanout limit.
+set_max_fanout 20 [current_design]

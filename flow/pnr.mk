@@ -5,6 +5,8 @@ NETLIST := $(SYNTH_DIR)/bac.v
 # placement results depend on the thread count, so the layout stages pin their own
 PNR_THREADS := 4
 ROUTE_THREADS := 8
+# detailed routing alone takes most of the machine
+DRT_THREADS := 12
 
 PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl)
 PNR_SDC := $(wildcard constraints/bac_flow.sdc constraints/bac_clocks_func.sdc constraints/bac_common.sdc \
@@ -56,7 +58,7 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/.place_inputs
 	$(call pnr_stage,flow/scripts/place.tcl,$(PNR_DIR)/4_place.log)
 
 $(PNR_DIR)/.cts_inputs: FORCE $(PNR_DIR)/4_place.odb
-	$(call stamp,flow/scripts/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(PNR_DIR)/4_place.odb $(PNR_DIR)/scan_chains.txt $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/.cts_inputs
 	$(call pnr_stage,flow/scripts/cts.tcl,$(PNR_DIR)/5_cts.log,$(ROUTE_THREADS))
@@ -74,10 +76,10 @@ $(PNR_DIR)/5_1_grt_func.rpt: $(PNR_DIR)/.grt_report_inputs
 	$(call pnr_stage,flow/scripts/grt_report.tcl,$(PNR_DIR)/5_1_grt_report.log,4)
 
 $(PNR_DIR)/.route_inputs: FORCE $(PNR_DIR)/5_1_grt.odb
-	$(call stamp,flow/scripts/route.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT),$(ROUTE_THREADS))
+	$(call stamp,flow/scripts/route.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT),$(DRT_THREADS))
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/.route_inputs
-	$(call pnr_stage,flow/scripts/route.tcl,$(PNR_DIR)/5_2_route.log,$(ROUTE_THREADS))
+	$(call pnr_stage,flow/scripts/route.tcl,$(PNR_DIR)/5_2_route.log,$(DRT_THREADS))
 
 $(PNR_DIR)/.extract_inputs: FORCE $(PNR_DIR)/5_2_route.odb
 	$(call stamp,flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_KIT) $(KIT_PLATFORM)/rcx_patterns.rules,$(ROUTE_THREADS))
@@ -86,10 +88,10 @@ $(PNR_DIR)/5_2_route.spef: $(PNR_DIR)/.extract_inputs
 	$(call pnr_stage,flow/scripts/extract.tcl,$(PNR_DIR)/5_2_extract.log,$(ROUTE_THREADS))
 
 $(PNR_DIR)/.eco_inputs: FORCE $(PNR_DIR)/5_2_route.spef
-	$(call stamp,flow/scripts/eco.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(DRT_THREADS))
 
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/.eco_inputs
-	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(ROUTE_THREADS))
+	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(DRT_THREADS))
 
 $(PNR_DIR)/.finish_inputs: FORCE $(PNR_DIR)/5_3_eco.odb
 	$(call stamp,flow/scripts/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))

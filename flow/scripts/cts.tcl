@@ -51,7 +51,7 @@ proc branch {name root pins} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [expr {[llength $pins] > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
   set net [odb::dbNet_create $block $name]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set x 0
   set y 0
   set emptied {}
@@ -225,7 +225,7 @@ dict for {inst pins} $sram_pins {
 
   # the buffer stands in the channel beside the pins, which face it
   set name [string map {. _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
   set x [expr {$pin_x + $side * 2 * $dbu - ($side < 0 ? [$sram_buffer getWidth] : 0)}]
   $buffer setLocation $x [expr {$pin_y - [$sram_buffer getHeight] / 2}]
@@ -239,6 +239,11 @@ dict for {inst pins} $sram_pins {
   }
   puts [format "cts: %s on %s, %.1f ps there" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
+
+# scan chains follow the tree's leaves
+set ::scan_order_synchroniser {sync[./]first_stage}
+source flow/scripts/scan_order.tcl
+scan_order_chains build/pnr/scan_chains.txt build/pnr/scan_chains_cts.txt
 
 global_connect
 detailed_placement

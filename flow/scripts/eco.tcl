@@ -1,5 +1,4 @@
 source build/kit/setup.tcl
-set_thread_count 8
 read_db build/pnr/5_2_route.odb
 source flow/scripts/names.tcl
 source $::kit(rc)
@@ -12,7 +11,6 @@ read_sdc constraints/bac_flow.sdc
 # to the placement estimate, which is why the estimate is made first. The global-route
 # estimate can't serve here, because the routed database's guides no longer reach
 # every pin that detailed placement moved (RSZ-0074).
-remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $::kit_corners {
@@ -50,11 +48,17 @@ foreach net [$block getNets] {
 }
 
 # repair
-# The margins are detailed route's in the correlation record.
+# The margins are detailed route's in the correlation record. The fill window is
+# wide enough that a resized cell or a new buffer finds free sites beside its spot
+# at the design's 60% utilisation.
+set fill_window_x 3.0
+set fill_window_y 0.3
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+source flow/scripts/eco_slew.tcl
+eco_slew_split 10 BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
 set setup_margin 10
 set hold_margin 6
@@ -68,22 +72,53 @@ report_slack "repaired, before rerouting"
 
 # legalise
 # Only new and resized cells may move, so every other cell is locked around the
-# legaliser.
+# legaliser. Fill is taken out only in a window around each of them, and put back
+# in the gaps that are left. Removing all of it made the router start again from
+# thousands of spacing faults between the new fill and the routed pins.
+set fill_masters [concat $::kit(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $::kit(fill_cells)]]
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round($fill_window_x * $dbu)}]
+set reach_y [expr {round($fill_window_y * $dbu)}]
+set windows {}
 set held {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $fill_masters} {
     continue
   }
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   } else {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
     incr changed
   }
 }
-puts "eco: $changed new or resized cells"
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: $changed new or resized cells, $removed fill cells taken out around them"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -109,8 +144,7 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file build/pnr/5_3_eco_congestion.rpt -verbose
 
-set fill_cells [concat $::kit(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $::kit(fill_cells)]]
-filler_placement $fill_cells
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

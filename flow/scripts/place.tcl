@@ -16,12 +16,52 @@ estimate_parasitics -placement
 # Synthesis buffers are removed first. Left in place, repair_design strings long
 # single-fanout chains along the spread loads of wide nets (the pfc enables
 # reached 80 buffers), while gain buffering builds a tree for each such net.
+# Gain buffering sizes each stage by capacitance alone, and gave single BUFx24
+# stages 20 to 48 loads spread over 100 x 70 um, whose far loads reached 430 ps
+# of slew once routed. The fanout limit of the flow constraints and the wire
+# length bound each stage to one neighbourhood.
 # One tie cell drives the constant write masks of ten macros, so every tie is split.
 remove_buffers
 repair_tie_fanout [join $::kit(tie_hi) /]
 repair_tie_fanout [join $::kit(tie_lo) /]
 buffer_ports -inputs -outputs -buffer_cell $::kit(port_buffer)
-repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10
+
+# reset and initialisation trees
+# rst_n has 553 ps from its pin to every core flop, and its inverse serves 226
+# loads. The inverter stays at the root, so that neither tree is behind the other,
+# and wide branches keep each tree to two levels. Each copy of the initialiser's ready flop serves the write selects of one
+# engine's macros. All of them get balanced trees of their own ahead of repair.
+source flow/scripts/distribution.tcl
+set block [ord::get_db_block]
+set leaf_fanout 16
+set branch_fanout 16
+set leaf_buffer BUFx4f_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set reset_root ""
+foreach pin [[[$block findBTerm rst_n] getNet] getITerms] {
+  if {[$pin isInputSignal]} {
+    set reset_root [[[$pin getInst] findITerm Y] getNet]
+  }
+}
+set inverters {}
+foreach pin [$reset_root getITerms] {
+  set inst [$pin getInst]
+  if {[$pin isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+    distribution_build [[$inst findITerm Y] getNet] reset_inverse_tree $leaf_fanout $branch_fanout \
+      $leaf_buffer $branch_buffer
+    lappend inverters $pin
+  }
+}
+distribution_build $reset_root reset_tree $leaf_fanout $branch_fanout $leaf_buffer $branch_buffer $inverters
+foreach inst [$block getInsts] {
+  if {[regexp {^u_init\.ready_copy\\?\[(\d+)\\?\]} [$inst getName] -> copy]} {
+    distribution_build [[$inst findITerm QN] getNet] ready_copy_tree_$copy $leaf_fanout $branch_fanout \
+      $leaf_buffer $branch_buffer
+  }
+}
+
+set max_wire_length 100
+repair_design -buffer_gain 4.0 -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 

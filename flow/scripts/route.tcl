@@ -1,5 +1,4 @@
 source build/kit/setup.tcl
-set_thread_count 8
 read_db build/pnr/5_1_grt.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
