@@ -24,7 +24,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation signoff ci check-floorplan clean FORCE
+.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation signoff ci check-floorplan clean FORCE
 
 all: finish
 
@@ -144,3 +144,7 @@ clean:
 	rm -rf build/* build/.[!.]*
 
 FORCE:
+
+# global route against extraction, path by path, on the routed block before the eco
+path-correlation: $(PNR_DIR)/5_2_route.spef
+	CORRELATION_DIR=build/correlation/paths $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/path_correlation.tcl

@@ -311,3 +311,141 @@ The check extracts the database with the platform's rules, fits the layer values
    openroad -no_init -no_splash -threads 4 -exit tests/check_correlation.tcl
 
 On route-1 and signoff-1 it passes every layer with the present generator and fails the slack bound. With the first generator's ``rc.tcl`` as ``RC`` it fails M2, M3 and M7 as well.
+
+Global route against extraction, path by path
+=============================================
+
+``tests/path_correlation.tcl`` times the same paths twice in func at SS. The global-route view is ``estimate_parasitics -global_routing`` on ``5_1_grt.odb``, as the stage timed it. The extracted view is the routed database ``5_2_route.odb`` with its SPEF from ``flow/scripts/extract.tcl``. The script first checks that both databases hold the same netlist. It takes the 20 worst endpoints of the extracted view and the worst path of the global-route view, and pins each path by its pins and edges so that both views time the same stages. For every stage it reports the wire delay, load capacitance, slew and cell delay in both views. For every net on a path it reports the wire capacitance, the resistance and Elmore delay from driver to load in both parasitic networks, and the length per layer and cuts per via layer along the driver-to-load path, from the global-route segments and from the routed wires. It stops on a missing file, a report line that it cannot read, an empty path, a netlist that differs between the databases, or stage figures that do not add up to the change of slack.
+
+Every figure in this section comes from run route-2, before the ECO. Slack and delay are in ps.
+
+Where the difference arises
+---------------------------
+
+Global route gave +14.17 ps and extraction -10.79 ps, 24.96 ps apart. The worst extracted endpoint (``u_queue.u_bank1.u_macro/raddr_in[3]``) loses 25.68 ps between the views and the global-route worst (``r_eport_limit[18]``) loses 21.34 ps. Both paths share the read-address select chain from the ``ready`` register. The loss is the change of each section, counted positive when it makes the extracted slack worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - ``raddr_in[3]``
+     - ``r_eport_limit[18]``
+   * - Data path, wires
+     - +35.76
+     - +34.53
+   * - of which nets driven by gain buffers
+     - +33.19
+     - +30.51
+   * - Data path, cells
+     - -11.84
+     - -15.93
+   * - Launch clock
+     - -42.09
+     - -42.09
+   * - Capture clock
+     - +43.84
+     - +40.67
+   * - Clock reconvergence pessimism
+     - 0.00
+     - +3.80
+   * - Setup time
+     - 0.00
+     - +0.38
+   * - Loss of slack
+     - 25.68
+     - 21.34
+
+The difference sits in the wires of the gain chain. From ``gain8998/A`` to the macro pin the nine ``BUFx24`` stages take 29.85 ps more in their wires and 7.86 ps more in their cells, 37.7 ps in all. The rest of the data path gains 12 ps back, mostly at ``_44775_``, whose net (``_12476_``, 96 um on M2 and M3) the estimate gives 17.72 fF against 14.33 fF extracted, so its cell delay falls by 15.04 ps. The clock trees read 42 ps shorter after extraction on both sides, because the estimate does not see the double spacing of the clock wires (the port ``clk`` drives 24.33 fF in the estimate and 16.38 fF extracted), and the two sides cancel to within 1.75 ps.
+
+The largest stage is the wire from ``gain8988`` to ``gain8986``::
+
+   gain8988:Y -> gain8986:A (net net8983)
+     wire delay 30.87 -> 40.82 (+9.95)   net wire C 28.02 -> 28.35   path R 1786 -> 2352
+     path length 53.0 -> 55.1, manhattan 32.7, detour 1.62 -> 1.69   vias 12 -> 52
+     R of geometry: wire 1550 -> 1471, via 206 -> 851
+
+The capacitance agrees within 1.2% and the length within 4.0%, but the detailed route climbs through 52 cuts where global route counts 12. The extra 40 cuts add 645 ohm, more than the 566 ohm by which the extracted path resistance exceeds the estimate's. The same holds on every chain net and on the other paths. Summed over the driver-to-load paths of every data stage of the 21 paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global route
+     - Detailed route
+     - Resistance change (ohm)
+   * - M2 to M7, length (um)
+     - 3,386
+     - 3,476
+     - -50
+   * - V2 cuts
+     - 390
+     - 1,160
+     - +13,244
+   * - V3 cuts
+     - 122
+     - 584
+     - +7,946
+   * - V4 to V6 cuts
+     - 157
+     - 413
+     - +2,971
+
+The router keeps long nets on M3 but breaks them into pieces of 1 to 3 um joined by short M2 jogs, each of two V2 cuts, and steps over to M4 and back with pairs of V3 cuts. Global route places one cut per layer change. Over the whole block the detailed route has 2.26 times the global route's V2 cuts, 5.52 times its V3 cuts and 3.02 times its V4 cuts, and it moves wire from M2 (86,963 to 64,087 um) to M4 (32,434 to 60,008 um). The stages of this path that both views route mainly on M5 or M6 change by 1.51 ps at most (``rebuffer15287`` to ``_44017_``, 24 um on M6 with 10 cuts in both views, by 0.54 ps). The per-layer resistance and capacitance are right, so the bound on layer RC in this record passes while the vias are missed.
+
+The macro pin adds little. The last chain net reaches ``raddr_in[3]`` on M5 in both views, but the detailed route climbs to M7 over the macro edge before it drops to the M4 pin, with 6 more cuts and 2.5 um more wire, which costs 1.51 ps.
+
+The 25 ps bound was met on route-2 only because the worst endpoint is among the least affected. Over the 20 worst extracted endpoints the same path loses 17.1 to 59.8 ps between the views. The paths from ``profile_write_pg`` lose 44.0 to 59.8 ps and those from ``rst_n`` 17.8 to 44.4 ps, on long gain-buffered nets of the same kind, and their global-route slack of 19.7 to 62.2 ps hid them.
+
+Corrections tried on the estimate
+---------------------------------
+
+The estimate was repeated on ``5_1_grt.odb`` with three uniform corrections. The difference is global-route slack minus extracted slack at each of the 20 endpoints, each view taking its own worst path to the endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Worst slack
+     - Difference, least
+     - Difference, mean
+     - Difference, largest
+   * - As run
+     - +14.17
+     - +17.1
+     - +31.9
+     - +48.5
+   * - Via resistance of each cut times the block's ratio of routed to global-route cuts
+     - -32.32
+     - -23.1
+     - +2.8
+     - +26.3
+   * - M3 resistance +10.9 ohm/um
+     - -14.49
+     - -11.1
+     - +16.3
+     - +40.1
+   * - M3 resistance +21.8 ohm/um, the block's extra V2 and V3 cuts per um of M3
+     - -43.15
+     - -39.3
+     - +0.1
+     - +35.5
+
+A uniform term can centre the mean but leaves a spread of 50 to 75 ps, because the extra cuts follow the router's jogs on congested M3 and not the global route's length or cuts. None of the three brings every endpoint within 25 ps, and each is fitted to the run that it is judged on. The global-route setup margin of 50 ps covers the mean loss over the 20 pinned paths (35.4 ps) but not the largest (59.8 ps).
+
+The cause is better removed than modelled, and the layout stages now remove it (the next section). The chain nets carry 16 to 34 loads each (the last one 4), and the wire to the next buffer of every stage lies in series, so the cuts of nine long M3 nets add up on one path. Routing those nets on M4 to M6, where both views agree, or buffering the select as a tree of two or three levels instead of nine stages in series, would take most of the 37.7 ps out of the path. From commit 2d996bb the flow takes the second way: placement keeps every net to 20 loads and 100 um of wire, and the ready select and the resets get trees of two levels (``flow/scripts/distribution.tcl``). No run had been routed with it when this section was written.
+
+Not checked
+-----------
+
+The comparison covers the 20 worst extracted endpoints and the global-route worst, in func at SS only. Hold at FF and the shift mode were not compared. The split of each stage's Elmore delay into resistance and capacitance parts comes from the two parasitic networks, not from the timer, and Elmore reads larger than the timer's wire delay. The estimate's own SPEF leaves out the capacitance of pin nodes (27.15 fF written against 28.02 fF for ``net8983``) and times 6.9 ps optimistic on the worst path, so the script times the estimate in its own session and uses the SPEF for resistance only, with the missing capacitance spread over the pin nodes. No layer assignment or buffer tree was routed, and the figures at the macro input rest on the typical-only SRAM views and are estimates.
+
+Running the comparison
+----------------------
+
+::
+
+   GRT_ODB=build/pnr/5_1_grt.odb ROUTE_ODB=build/pnr/5_2_route.odb \
+   ROUTE_SPEF=build/pnr/5_2_route.spef CORRELATION_DIR=build/correlation/paths \
+   openroad -no_init -no_splash -threads 4 -exit tests/path_correlation.tcl
+
+It runs three OpenROAD sessions in turn and writes ``path_correlation.rpt`` in ``CORRELATION_DIR``. On route-2 it took 4 minutes.
