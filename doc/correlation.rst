@@ -432,7 +432,7 @@ The estimate was repeated on ``5_1_grt.odb`` with three uniform corrections. The
 
 A uniform term can centre the mean but leaves a spread of 50 to 75 ps, because the extra cuts follow the router's jogs on congested M3 and not the global route's length or cuts. None of the three brings every endpoint within 25 ps, and each is fitted to the run that it is judged on. The global-route setup margin of 50 ps covers the mean loss over the 20 pinned paths (35.4 ps) but not the largest (59.8 ps).
 
-The cause is better removed than modelled, and the layout stages now remove it (the next section). The chain nets carry 16 to 34 loads each (the last one 4), and the wire to the next buffer of every stage lies in series, so the cuts of nine long M3 nets add up on one path. Routing those nets on M4 to M6, where both views agree, or buffering the select as a tree of two or three levels instead of nine stages in series, would take most of the 37.7 ps out of the path. From commit 2d996bb the flow takes the second way: placement keeps every net to 20 loads and 100 um of wire, and the ready select and the resets get trees of two levels (``flow/scripts/distribution.tcl``). No run had been routed with it when this section was written.
+The cause is better removed than modelled, and the layout stages now remove it. The chain nets carry 16 to 34 loads each (the last one 4), and the wire to the next buffer of every stage lies in series, so the cuts of nine long M3 nets add up on one path. Routing those nets on M4 to M6, where both views agree, or buffering the select as a tree of two or three levels instead of nine stages in series, would take most of the 37.7 ps out of the path. From commit 2d996bb the flow takes the second way: placement keeps every net to 20 loads and 100 um of wire, and the ready select and the resets get trees of two levels (``flow/scripts/distribution.tcl``). No run had been routed with it when this section was written.
 
 Not checked
 -----------

@@ -2,7 +2,7 @@
 Design review: saddleback-bac
 =============================
 
-The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, and rows S1 onward from the cases worked while the specification was written. The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
+The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, rows S1 onward from the cases worked while the specification was written, and rows C1 to C6 from the closure of the layout after the first complete sign-off run (signoff-2). The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,34 @@ The plan of the block was worked through concrete cases before design work, and 
      - Low
      - None. Each changes nothing seen at the ports according to the specification, as argued in the mutant run's record. The bars of the mutant check are met (26 of 30, 20 of 20).
      - signoff mutants
+   * - C1
+     - Placement's gain buffering drove single ``BUFx24`` stages with 20 to 48 loads spread over about 100 x 70 um. Routed, their far loads reached 430 ps of slew against 320 ps, and the ECO's ``repair_design`` judged them by the placement estimate, not by the extracted parasitics, so 8 pins stayed up to 341 ps at sign-off.
+     - High
+     - Every repair stage keeps a net to 20 loads (flow constraints) and placement bounds wires to 100 um. The ECO finds the loads over 90% of the limit on the extracted parasitics and puts them behind a buffer of their own before ``repair_design``.
+     - route-3, signoff-3
+   * - C2
+     - The initialiser's ready flop reached all 18 macros through nine ``BUFx24`` stages (route-2's worst routed path, -10.8 ps), and ``rst_n`` reached its 976 loads through five gain stages with 44 loads on the last (signoff-2's worst path, +11.7 ps).
+     - Medium
+     - Six copies of the ready flop, one for each memory engine, and balanced trees for ``rst_n``, its inverse and each copy, built in placement with 16 loads a leaf and 16 branches a level.
+     - bench, mutants, coverage; place-4, signoff-3
+   * - C3
+     - Global route read 25.0 ps more setup slack than the extracted routed block before the ECO, at the requirement's bound, and the bound was met against sign-off only because the ECO repaired the difference.
+     - Medium
+     - The worst paths were compared stage by stage between the two estimates (correlation record), and the pre-ECO difference of every run is recorded beside the post-ECO one.
+     - route-3, check-correlation
+   * - C4
+     - The ECO removed every filler and decap and placed them again, so its detailed route began at 2,106 violations and took 1 h 43 min for 35 cells.
+     - Medium
+     - Fill is removed only within 3 um and one row of each new or resized cell, and the rest stays locked around the legaliser. The clock-tree stage names its buffers apart from their nets.
+     - eco-2
+   * - C5
+     - The clock-tree stage inserted 2,929 hold buffers, mostly on scan links between neighbours on different clock-tree leaves, whose skew exceeded the 30 ps clock-to-output at FF less the scan input's hold time and the 8 ps uncertainty.
+     - Low
+     - Once the tree is built, each chain is ordered by clock-tree leaf, with its ends and synchronisers kept, and hold is repaired after.
+     - cts-4, scan-shift-final
+   * - C6
+     - The stage margins of the correlation record had to hold with the changes above, so that setup at SS and hold at SS and FF stay positive in both modes.
+     - Medium
+     - The margins are measured again on the new run and the record brought up to it.
+     - signoff-3, check-correlation
+
