@@ -157,3 +157,35 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 7,314 um2 (sign-off's count, no fill or taps)
      - `signoff-2.rst`
+   * - place-4
+     - 7dfd1be (ready copies)
+     - placement with fanout 20, 100 um wires, reset and ready trees
+     - +30.8
+     - 0
+     - -5.9 (no tree)
+     - \-
+     - \-
+     - 12,208 um2
+     - `route-3.rst`
+
+   * - cts-4
+     - as place-4
+     - clock tree, chains ordered by leaf, repaired
+     - -4.9 (one clock-gate enable), next +18.4
+     - -4.9
+     - +11.9
+     - \-
+     - \-
+     - 12,534 um2
+     - `route-3.rst`
+
+   * - grt-3
+     - as place-4
+     - global route, repaired
+     - +0.1 (func and flow SDC)
+     - 0
+     - +10.7
+     - 0
+     - \-
+     - 12,557 um2
+     - `route-3.rst`

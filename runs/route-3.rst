@@ -1,0 +1,60 @@
+=====================================================
+route-3: trees for the wide control nets, chain order
+=====================================================
+
+The flow was rerun from synthesis on the RTL of commit 7dfd1be, which gives each memory engine its own copy of the initialiser's ready flop, with the stage scripts of commit 2d996bb. Synthesis gives 43,806 cells and 5,733 flops (43,104 and 5,727 before). Bench, coverage (99.6% of lines, 99.3% of branches) and mutants (86.7% of all, 100% of control) pass on the new RTL in a sign-off run of the function checks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-2
+     - route-3
+   * - Placement, setup WNS at SS
+     - +33.2 ps (place-3)
+     - +30.8 ps (place-4)
+   * - Placement, cells and cell area
+     - 44,812, 11,937 um2
+     - 46,275, 12,208 um2
+   * - Clock tree, before repair (setup, hold)
+     - -60.7, -58.9 ps
+     - -158.9, -62.9 ps
+   * - Clock tree, hold endpoints and hold buffers
+     - 3,350 and 2,929
+     - 689 and 618
+   * - Clock tree, repaired (setup, hold)
+     - +23.1, +11.9 ps
+     - -4.9 (one clock-gate enable; next endpoint +18.4), +11.9 ps
+   * - Clock tree, cell area added by the stage
+     - 550 um2
+     - 326 um2
+   * - Global route, repaired, func at SS
+     - +14.2 ps
+     - +0.1 ps
+   * - Global route, hold at FF
+     - +10.6 ps
+     - +10.7 ps
+   * - Global route, overflow
+     - 0
+     - 0
+
+Figures are from the stage logs in ``build/pnr`` (``4_place.log``, ``5_cts.log``, ``5_1_grt.log``, ``5_1_grt_func.rpt``).
+
+Placement
+=========
+
+Two placements were compared on the same scan database before this one, both with a fanout limit of 20 and a wire bound of 60 um. Without gain buffering, ``repair_design`` strung the engines' write selects as chains of up to 30 ``load_slew`` buffers of three loads each (+21.9 ps, 5,160 buffers). With gain buffering it reached +26.2 ps but added 6,428 buffers (+17% of area), and ``RSZ-0065`` warned that wires under 167 um lengthen delays. A first version of the trees gave +10.4 ps: the reset reached its flops through three levels of six branches, and the inverse of the reset hung below a leaf, so the reset's own logic (an ``OR3``, ``OR3``, ``NOR2`` sequence into the register write enables) had too little time. Widening the branches to 16 and driving the inverter from the tree's root took the reset to two levels and its inverse to one, and placement reached +30.8 ps. A bound of 150 um gave +34.3 ps with 300 fewer cells and was not taken, to keep the margin against routed slew.
+
+The trees (``flow/scripts/distribution.tcl``) split the loads in halves across the longer side of their box until a group has at most 16, put a buffer at each group's centre, and group the buffers the same way. ``rst_n`` has 750 direct loads (2 levels, 68 buffers) and its inverse 226 (1 level, 16 buffers). Each copy of the ready flop serves 38 to 79 loads with one level of 4 to 8 buffers.
+
+Clock tree
+==========
+
+Once the tree is built, each chain is ordered by the clock-tree leaf of its flops, keeping its ends and each synchroniser's stages in order (``flow/scripts/scan_order.tcl``). Links between flops on different leaves fell from 3,887 to 921, and hold repair found 689 endpoints instead of 3,350 and inserted 618 buffers instead of 2,929. The scan shift simulation passes on all nine chains of the global-routed netlist with the new chain file (``tests/scan_shift.sh build/pnr/5_1_grt.odb build/pnr/scan_chains_cts.txt``).
+
+Setup before repair was worse than in cts-3 (-158.9 ps against -60.7 ps) and repair left one clock-gate enable at -4.9 ps, which global route's repair then met. Global route ended at +0.1 ps in func, 14 ps less than grt-2 and 50 ps short of the global-route margin, which route-2 showed to be about 25 ps optimistic against extraction. The cause was not traced before routing was started. The ECO on the extracted parasitics is relied on to cover the difference.
+
+Not done
+========
+
+Detailed routing was started at 12 threads; the run was at its fifth iteration with 268 violations when this record was written, so routing, extraction, the ECO and sign-off on this run are not recorded here.
