@@ -162,5 +162,5 @@ The plan of the block was worked through concrete cases before design work, and 
      - The stage margins of the correlation record had to hold with the changes above, so that setup at SS and hold at SS and FF stay positive in both modes.
      - Medium
      - The margins are measured again on the new run and the record brought up to it.
-     - open: no run since signoff-2 has been signed off
+     - open: not yet measured on a run with these changes
 

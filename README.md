@@ -8,7 +8,9 @@ The picture is the routed database of run route-2 after its ECO (west edge on th
 
 **Status: not signed off.** The complete `signoff run signoff/bac.toml` on the routed, ECO'd block of run route-2 (run signoff-2, `runs/signoff-2.rst`) passes every check in both modes but one: 8 pins exceed the 320 ps slew limit, by up to 21 ps, on three nets that placement buffered by gain. Setup is met at SS by 11.7 ps and hold at FF by 6.4 ps on top of the 8 ps uncertainty; routing, DRC, LVS, power, IR drop (0.99%), crossings, equivalence and gate-level simulation pass. The slew miss stands in `signoff/pending` with the one known misstatement of the locked limits. The project's own scripts (floorplan, scan shift on the final netlist, SLVT share, correlation) pass on the same run.
 
-The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
+The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"), and the die is unchanged.
+
+The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb. The flow at this commit (reset and ready trees, a fanout limit, scan chains ordered by clock-tree leaf, an ECO that judges slew on the extracted parasitics and keeps the fill) has been run through global route only (run route-3, `runs/route-3.rst`): its routed block, ECO and sign-off have not been recorded, so nothing at this commit is signed off.
 
 ## Targets
 
