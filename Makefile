@@ -97,6 +97,7 @@ $(SYNTH_DIR)/bac_report.txt: $(SYNTH_DIR)/.report_inputs
 
 # layout stages: floorplan, scan, place, cts, route, finish, ci-place
 -include flow/pnr.mk
+include flow/handoff.mk
 
 bench:
 	$(SIGNOFF) run signoff/bac.toml --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench

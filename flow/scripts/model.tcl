@@ -158,22 +158,28 @@ if {$mode eq "func"} {
   set library [read $in]
   close $in
 
+  # the brace that closes the group whose opening brace is at or after index start
+  proc closing {text start} {
+    set depth 0
+    for {set end $start} {$end < [string length $text]} {incr end} {
+      set char [string index $text $end]
+      if {$char eq "\{"} {
+        incr depth
+      } elseif {$char eq "\}" && [incr depth -1] == 0} {
+        return $end
+      }
+    }
+    error "unbalanced braces in the timing model"
+  }
+
   # pins of the model and the clocks of their arcs
   set pins [dict create]
   set at 0
   while {[regexp -indices -start $at {\n\s*pin\("([^"]+)"\) \{} $library whole name]} {
-    set depth 0
-    for {set end [lindex $whole 1]} {$end < [string length $library]} {incr end} {
-      set char [string index $library $end]
-      if {$char eq "\{"} {
-        incr depth
-      } elseif {$char eq "\}" && [incr depth -1] == 0} {
-        break
-      }
-    }
+    set end [closing $library [lindex $whole 1]]
     set text [string range $library [lindex $whole 0] $end]
-    dict set pins [string range $library {*}$name] [list [lindex $whole 0] $end \
-      [lsort -unique [regexp -all -inline {related_pin : "\w+"} $text]]]
+    set clocks [lsort -unique [lmap {match clock} [regexp -all -inline {related_pin : "(\w+)"} $text] { set clock }]]
+    dict set pins [string range $library {*}$name] [list [lindex $whole 0] $end $clocks]
     set at $end
   }
 
@@ -185,7 +191,7 @@ if {$mode eq "func"} {
   }
   set split [dict create]
   dict for {name entry} $pins {
-    set clocks [lmap related [lindex $entry 2] { lindex [regexp -inline {"(\w+)"} $related] 1 }]
+    set clocks [lindex $entry 2]
     if {[llength $clocks] < 2} {
       continue
     }
@@ -238,7 +244,6 @@ if {$mode eq "func"} {
   puts $out "set_timing_derate -cell_delay -early 1.0 \[get_cells u_bac\]"
   puts $out "set_timing_derate -cell_delay -late 1.0 \[get_cells u_bac\]"
   puts $out $slack_proc
-  puts $out [list set ports [dict keys $buses]]
   puts $out [list set split [dict keys $split]]
   puts $out {
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -284,19 +289,11 @@ foreach key $split {
     foreach item $order {
       lassign $item name first last
       set text [string range $result $first $last]
-      set clocks [lmap related [lindex [dict get $pins $name] 2] { lindex [regexp -inline {"(\w+)"} $related] 1 }]
+      set clocks [lindex [dict get $pins $name] 2]
       set groups {}
       set at 0
       while {[regexp -indices -start $at {timing\(\) \{} $text whole]} {
-        set depth 0
-        for {set end [lindex $whole 1]} {$end < [string length $text]} {incr end} {
-          set char [string index $text $end]
-          if {$char eq "\{"} {
-            incr depth
-          } elseif {$char eq "\}" && [incr depth -1] == 0} {
-            break
-          }
-        }
+        set end [closing $text [lindex $whole 1]]
         set groups [linsert $groups 0 [list [lindex $whole 0] $end]]
         set at $end
       }
