@@ -57,4 +57,6 @@ Setup before repair was worse than in cts-3 (-158.9 ps against -60.7 ps) and rep
 Not done
 ========
 
-Detailed routing was started at 12 threads; the run was at its fifth iteration with 268 violations when this record was written, so routing, extraction, the ECO and sign-off on this run are not recorded here.
+Detailed routing was started at 12 threads. It began at 876 violations after its first iterations and stood at 276, 171, 118, 106 and 100 after iterations 4 to 8, converging more slowly than route-2. Routing, extraction, the ECO and sign-off on this run are not recorded here.
+
+The new ECO script was tried once up to its reroute on route-2's routed database, which was built without the fanout limit. It put 52 pins of 8 nets behind 8 buffers as intended, but ``repair_design`` then found 542 nets over the new limit of 20 loads and inserted 1,024 buffers, and ``repair_timing`` stopped with ``GRT-0703`` (no routed segment at a pin) in the incremental global route. That database is not one that the flow now builds, so the trial says nothing final about route-3's ECO, but the ECO has not yet completed with the new scripts.
