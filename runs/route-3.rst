@@ -54,9 +54,40 @@ Once the tree is built, each chain is ordered by the clock-tree leaf of its flop
 
 Setup before repair was worse than in cts-3 (-158.9 ps against -60.7 ps) and repair left one clock-gate enable at -4.9 ps, which global route's repair then met. Global route ended at +0.1 ps in func, 14 ps less than grt-2 and 50 ps short of the global-route margin, which route-2 showed to be about 25 ps optimistic against extraction. The cause was not traced before routing was started. The ECO on the extracted parasitics is relied on to cover the difference.
 
+Detailed route and extraction
+=============================
+
+Detailed routing at 12 threads went from 876 violations to 0 in 2 h 48 min (``build/pnr/5_2_route.log``: 276, 171, 118, 106, 100, 43, 9, 1, 1 and 0 after iterations 4 to 13). The ECO session read the extracted parasitics (``build/pnr/5_3_eco.log``, flow SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2, extracted
+     - route-3, extracted
+   * - Setup WNS at SS
+     - -10.8 ps
+     - -33.3 ps
+   * - Setup TNS
+     - -28.4 ps
+     - -110.3 ps
+   * - Hold WNS at FF
+     - +2.4 ps
+     - +7.9 ps
+   * - Pins over the 320 ps slew limit
+     - 29 and more, up to 430 ps
+     - 1, a scan input at 335 ps
+   * - Global route (func) less extraction (flow SDC)
+     - 25.0 ps
+     - 33.4 ps
+
+The trees and the fanout limit removed the slew misses of the gain-buffered nets: one pin is left over the limit where route-2 had at least 29. Setup after extraction, read with the flow SDC, is 33.4 ps below global route's func figure (the func figure of the extracted block was not read), more than route-2's 25.0 ps and beyond the requirement's bound of 25 ps, so the class of global route against extraction is not closed by removing the gain chain. The worst extracted paths were not read before the stop.
+
+The ECO stopped at once: ``eco_slew_split`` looked up a slew report line that names a port, not an instance pin (``invalid command name "NULL"``). The script now skips ports and finds instances through the timer's own objects; that fix had not been run through the whole ECO at the stop.
+
 Not done
 ========
 
-Detailed routing was started at 12 threads. It began at 876 violations after its first iterations and stood at 276, 171, 118, 106 and 100 after iterations 4 to 8, converging more slowly than route-2. Routing, extraction, the ECO and sign-off on this run are not recorded here.
+The ECO, the finish stage and sign-off on this run did not run.
 
 The new ECO script was tried once up to its reroute on route-2's routed database, which was built without the fanout limit. It put 52 pins of 8 nets behind 8 buffers as intended, but ``repair_design`` then found 542 nets over the new limit of 20 loads and inserted 1,024 buffers, and ``repair_timing`` stopped with ``GRT-0703`` (no routed segment at a pin) in the incremental global route. That database is not one that the flow now builds, so the trial says nothing final about route-3's ECO, but the ECO has not yet completed with the new scripts.

@@ -29,6 +29,10 @@ proc eco_slew_split {margin buffer_cell} {
 
   set nets [dict create]
   foreach pin [eco_slew_pins $margin] {
+    # ports keep their own buffers
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      continue
+    }
     dict lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
   }
   set inserted 0
@@ -36,7 +40,7 @@ proc eco_slew_split {margin buffer_cell} {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
       lassign [$inst getLocation] inst_x inst_y
       set x [expr {$x + $inst_x}]
       set y [expr {$y + $inst_y}]
