@@ -29,8 +29,8 @@ proc eco_slew_split {margin buffer_cell} {
 
   set nets [dict create]
   foreach pin [eco_slew_pins $margin] {
-    # ports keep their own buffers
-    if {[llength [get_pins -quiet $pin]] == 0} {
+    # ports keep their own buffers, and a driver's slew is its loads' to mend
+    if {[llength [get_pins -quiet $pin]] == 0 || [get_property [get_pins $pin] direction] ne "input"} {
       continue
     }
     dict lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
