@@ -83,7 +83,7 @@ Detailed routing at 12 threads went from 876 violations to 0 in 2 h 48 min (``bu
 
 The trees and the fanout limit removed the slew misses of the gain-buffered nets: one pin is left over the limit where route-2 had at least 29. Setup after extraction, read with the flow SDC, is 33.4 ps below global route's func figure (the func figure of the extracted block was not read), more than route-2's 25.0 ps and beyond the requirement's bound of 25 ps, so the class of global route against extraction is not closed by removing the gain chain. The worst extracted paths were not read before the stop.
 
-The ECO stopped at once: ``eco_slew_split`` looked up a slew report line that names a port, not an instance pin (``invalid command name "NULL"``). The script now skips ports and finds instances through the timer's own objects; that fix had not been run through the whole ECO at the stop.
+The ECO stopped at once: ``eco_slew_split`` looked up a slew report line that names a port, not an instance pin (``invalid command name "NULL"``). The script now skips ports and drivers and finds instances through the timer's own objects. Run alone on route-3's extracted database, it put 7 load pins of 5 nets within 10% of the limit behind 5 buffers; the rest of the ECO (repair, legalising, fill and reroute) has not been run with it.
 
 Not done
 ========
