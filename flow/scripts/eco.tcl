@@ -63,7 +63,9 @@ repair_design -slew_margin 10 -cap_margin 10
 set setup_margin 10
 set hold_margin 6
 unset_dont_use $::kit(setup_cells)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffer removal is left out: its first move on route-3's database stopped the
+# session with GRT-0703 (no routed segment at a pin) in the incremental global route.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 set_dont_use $::kit(setup_cells)
 unset_dont_use $::kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
