@@ -16,8 +16,16 @@ SYNTH_DIR ?= build/synth
 SYNTH_WORK := $(SYNTH_DIR)/orfs
 SIGNOFF_DIR := build/signoff
 
-# empty takes the rtl default
-SERVICE_POOLS ?=
+# block
+# the names that the tools need reach them through the environment
+BLOCK_DIR ?= $(wildcard blocks/*)
+ifneq ($(words $(BLOCK_DIR)),1)
+$(error BLOCK_DIR must name one block folder, not '$(BLOCK_DIR)')
+endif
+include $(BLOCK_DIR)/block.mk
+BLOCK_TCL := $(BLOCK_DIR)/block.tcl
+export BLOCK_NAME BLOCK_TCL BLOCK_MACROS BLOCK_SYNTH_PERIOD_PS BLOCK_FLOW_SDC BLOCK_MODES \
+    $(addprefix BLOCK_SDC_,$(BLOCK_MODES))
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -47,8 +55,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_INPUTS := flow/kit/kit.tcl $(wildcard $(addprefix $(PLATFORM_DIR)/, \
     config.mk setRC.tcl openRoad/make_tracks.tcl openRoad/tapcell.tcl \
     lef/asap7_tech_*.lef lef/asap7sc7p5t_28_L_*.lef lef/asap7sc7p5t_28_SL_*.lef \
-    lef/fakeregfile_128x64.lef lef/fakeregfile_64x64.lef lef/fakeram7_256x32.lef \
-    lib/NLDM/fakeregfile_128x64.lib lib/NLDM/fakeregfile_64x64.lib lib/NLDM/fakeram7_256x32.lib \
+    $(BLOCK_MACROS:%=lef/%.lef) $(BLOCK_MACROS:%=lib/NLDM/%.lib) \
     lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib* lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*))
 
 kit: $(KIT_DIR)/kit.mk
@@ -62,51 +69,51 @@ $(KIT_DIR)/kit.mk: $(KIT_DIR)/.inputs
 -include $(KIT_DIR)/kit.mk
 
 # synthesis
-SYNTH_RESULT := $(SYNTH_WORK)/results/asap7/bac/base
-SYNTH_INPUTS = $(rtl_files) flow/synth/config.mk flow/synth/synth.tcl $(KIT_DIR)/kit.mk \
+SYNTH_RESULT := $(SYNTH_WORK)/results/asap7/$(BLOCK_NAME)/base
+SYNTH_INPUTS = $(rtl_files) $(BLOCK_DIR)/block.mk flow/synth/config.mk flow/synth/synth.tcl $(KIT_DIR)/kit.mk \
     $(wildcard $(FLOW_HOME)/scripts/synth*.tcl $(FLOW_HOME)/scripts/util.tcl)
-SYNTH_SETTINGS = $(FLOW_HOME) $(shell $(FLOW_HOME)/../tools/install/yosys/bin/yosys -V) pools=$(SERVICE_POOLS) \
+SYNTH_SETTINGS = $(FLOW_HOME) $(shell $(FLOW_HOME)/../tools/install/yosys/bin/yosys -V) parameters=$(BLOCK_TOP_PARAMETERS) \
     $(filter-out THREADS=% SYNTH_DIR=% DESIGN_JSON=%,$(MAKEOVERRIDES))
 
-synth: $(SYNTH_DIR)/bac.v $(SYNTH_DIR)/bac.sdc $(SYNTH_DIR)/bac_report.txt
+synth: $(SYNTH_DIR)/$(BLOCK_NAME).v $(SYNTH_DIR)/$(BLOCK_NAME).sdc $(SYNTH_DIR)/$(BLOCK_NAME)_report.txt
 
 $(SYNTH_DIR)/.inputs: FORCE $(KIT_DIR)/kit.mk
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
-$(SYNTH_DIR)/bac.v: $(SYNTH_DIR)/.inputs
+$(SYNTH_DIR)/$(BLOCK_NAME).v: $(SYNTH_DIR)/.inputs
 	$(if $(rtl_files),,$(error $(DESIGN_JSON) names no RTL files))
 	$(if $(KIT_SYNTH_DONT_USE),,$(error $(KIT_DIR)/kit.mk gives no dont-use list))
 	rm -rf $(SYNTH_WORK)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth/config.mk \
 	    WORK_HOME=$(SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
 	    VERILOG_FILES='$(rtl_files)' DONT_USE_CELLS='$(KIT_SYNTH_DONT_USE)' \
-	    $(if $(SERVICE_POOLS),VERILOG_TOP_PARAMS='SERVICE_POOLS $(SERVICE_POOLS)') \
+	    $(if $(BLOCK_TOP_PARAMETERS),VERILOG_TOP_PARAMS='$(BLOCK_TOP_PARAMETERS)') \
 	    $(SYNTH_RESULT)/1_2_yosys.v
-	cp $(SYNTH_WORK)/reports/asap7/bac/base/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt
+	cp $(SYNTH_WORK)/reports/asap7/$(BLOCK_NAME)/base/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt
 	cp $(SYNTH_RESULT)/1_2_yosys.v $@
 
-$(SYNTH_DIR)/bac.sdc: $(SYNTH_DIR)/bac.v constraints/bac_flow.sdc
-	cp constraints/bac_flow.sdc $@
+$(SYNTH_DIR)/$(BLOCK_NAME).sdc: $(SYNTH_DIR)/$(BLOCK_NAME).v $(BLOCK_FLOW_SDC)
+	cp $(BLOCK_FLOW_SDC) $@
 
-$(SYNTH_DIR)/.report_inputs: FORCE $(SYNTH_DIR)/bac.v
-	$(call stamp,$(SYNTH_DIR)/bac.v flow/synth/report.tcl $(KIT_DIR)/tech.tcl $(wildcard constraints/*.sdc))
+$(SYNTH_DIR)/.report_inputs: FORCE $(SYNTH_DIR)/$(BLOCK_NAME).v
+	$(call stamp,$(SYNTH_DIR)/$(BLOCK_NAME).v flow/synth/report.tcl $(KIT_DIR)/tech.tcl $(wildcard constraints/*.sdc))
 
-$(SYNTH_DIR)/bac_report.txt: $(SYNTH_DIR)/.report_inputs
-	NETLIST=$(SYNTH_DIR)/bac.v $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/synth/report.tcl > $@.log 2>&1
+$(SYNTH_DIR)/$(BLOCK_NAME)_report.txt: $(SYNTH_DIR)/.report_inputs
+	NETLIST=$(SYNTH_DIR)/$(BLOCK_NAME).v $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/synth/report.tcl > $@.log 2>&1
 	grep -v '^\[INFO ODB' $@.log > $@
 
 # layout stages: floorplan, scan, place, cts, route, finish, ci-place
 -include flow/pnr.mk
 
 bench:
-	$(SIGNOFF) run signoff/bac.toml --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) run $(BLOCK_SIGNOFF) --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
 # sign-off and ci
 # The command judges the routed block, and the project's own scripts the targets
 # that it does not measure. Every step runs, and any failure fails the target.
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run signoff/bac.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bac || status=1; \
+	$(SIGNOFF) run $(BLOCK_SIGNOFF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(BLOCK_NAME) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
@@ -114,10 +121,10 @@ signoff: finish
 	exit $$status
 
 ci:
-	$(SIGNOFF) run signoff/bac.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/ci
+	$(SIGNOFF) run $(BLOCK_SIGNOFF) --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/ci
 	tests/xcheck.sh
 	$(MAKE) --no-print-directory ci-place
-	$(SIGNOFF) run signoff/bac.toml --early $(CI_ODB) -j $(THREADS) --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) run $(BLOCK_SIGNOFF) --early $(CI_ODB) -j $(THREADS) --out $(SIGNOFF_DIR)/early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory scan-shift
 
@@ -131,7 +138,7 @@ scan-shift-final: $(PNR_DIR)/6_final.odb
 	SCAN_SHIFT_DIR=build/scan_shift_final tests/scan_shift.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt
 
 check-correlation: $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_1_grt_func.rpt
-	ODB=$(PNR_DIR)/6_final.odb GRT_REPORT=$(PNR_DIR)/5_1_grt_func.rpt SIGNOFF_REPORT=$(SIGNOFF_DIR)/bac/report.json \
+	ODB=$(PNR_DIR)/6_final.odb GRT_REPORT=$(PNR_DIR)/5_1_grt_func.rpt SIGNOFF_REPORT=$(SIGNOFF_DIR)/$(BLOCK_NAME)/report.json \
 	    $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/check_correlation.tcl
 
 check-slvt: $(PNR_DIR)/6_final.odb

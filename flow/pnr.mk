@@ -1,14 +1,13 @@
 PNR_DIR := build/pnr
 HANDOFF_DIR := build/handoff
-NETLIST := $(SYNTH_DIR)/bac.v
+NETLIST := $(SYNTH_DIR)/$(BLOCK_NAME).v
 
 # placement results depend on the thread count, so the layout stages pin their own
 PNR_THREADS := 4
 ROUTE_THREADS := 8
 
-PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl)
-PNR_SDC := $(wildcard constraints/bac_flow.sdc constraints/bac_clocks_func.sdc constraints/bac_common.sdc \
-    constraints/bac_ports_func.sdc) /opt/signoff/sdc.tcl
+PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl) $(BLOCK_DIR)/block.mk $(BLOCK_TCL)
+PNR_SDC := $(BLOCK_FLOW_SDC_FILES)
 CI_ODB := $(PNR_DIR)/3_scan.odb
 
 .PHONY: floorplan scan place cts grt route eco finish handoff ci-place
@@ -21,7 +20,7 @@ grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
-handoff: $(addprefix $(HANDOFF_DIR)/bac,.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .gds)
+handoff: $(addprefix $(HANDOFF_DIR)/$(BLOCK_NAME),.lef _ss.lib _ff.lib .v _ss.spef _ff.spef $(BLOCK_MODES:%=_%.sdc) .gds)
 ci-place: $(CI_ODB)
 
 # one stage: SCRIPT, LOG, and THREADS where not PNR_THREADS
@@ -109,7 +108,7 @@ $(PNR_DIR)/.stream_inputs: FORCE $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/.stream_inputs
 	$(PYTHON_EXE) flow/scripts/stream.py --tech $(KIT_PLATFORM)/KLayout/asap7.lyt --def $(PNR_DIR)/6_final.def \
-	    --top bac --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
+	    --top $(BLOCK_NAME) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }
 
 # hand-off views
@@ -118,17 +117,18 @@ $(HANDOFF_DIR)/.inputs: FORCE $(PNR_DIR)/6_final.odb
 	$(call stamp,flow/scripts/handoff.tcl flow/scripts/model.tcl $(PNR_DIR)/6_final.odb $(PNR_KIT) \
 	    $(wildcard constraints/*.sdc),$(ROUTE_THREADS))
 
-$(HANDOFF_DIR)/bac.lef $(HANDOFF_DIR)/bac.v $(HANDOFF_DIR)/bac_ss.spef $(HANDOFF_DIR)/bac_ff.spef &: $(HANDOFF_DIR)/.inputs
+$(addprefix $(HANDOFF_DIR)/$(BLOCK_NAME),.lef .v _ss.spef _ff.spef) &: $(HANDOFF_DIR)/.inputs
 	$(call pnr_stage,flow/scripts/handoff.tcl,$(HANDOFF_DIR)/handoff.log,$(ROUTE_THREADS))
 
 # one session a corner, so that neither view takes the other's delays
-$(HANDOFF_DIR)/bac_%.lib: $(HANDOFF_DIR)/bac_%.spef
-	CORNER=$* MODE=func $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
+# the timing models are written in the main mode, the first, whose sdc comes with them
+$(HANDOFF_DIR)/$(BLOCK_NAME)_%.lib: $(HANDOFF_DIR)/$(BLOCK_NAME)_%.spef
+	CORNER=$* MODE=$(firstword $(BLOCK_MODES)) $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
 
-$(HANDOFF_DIR)/bac_func.sdc: $(HANDOFF_DIR)/bac_ss.lib ;
+$(HANDOFF_DIR)/$(BLOCK_NAME)_$(firstword $(BLOCK_MODES)).sdc: $(HANDOFF_DIR)/$(BLOCK_NAME)_ss.lib ;
 
-$(HANDOFF_DIR)/bac_shift.sdc: $(HANDOFF_DIR)/bac_ss.spef
-	CORNER=ss MODE=shift $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_shift.log,$(ROUTE_THREADS))
+$(HANDOFF_DIR)/$(BLOCK_NAME)_%.sdc: $(HANDOFF_DIR)/$(BLOCK_NAME)_ss.spef
+	CORNER=ss MODE=$* $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
 
-$(HANDOFF_DIR)/bac.gds: $(PNR_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(BLOCK_NAME).gds: $(PNR_DIR)/6_final.gds
 	cp $< $@

@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
-# usage: tclsh flow/kit/kit.tcl OUTDIR (FLOW_HOME set)
+# usage: tclsh flow/kit/kit.tcl OUTDIR (FLOW_HOME and BLOCK_MACROS set)
 
-if {[llength $argv] != 1 || ![info exists env(FLOW_HOME)]} {
-    puts stderr "usage: FLOW_HOME=... tclsh flow/kit/kit.tcl OUTDIR"
+if {[llength $argv] != 1 || ![info exists env(FLOW_HOME)] || ![info exists env(BLOCK_MACROS)]} {
+    puts stderr "usage: FLOW_HOME=... BLOCK_MACROS='MACRO ...' tclsh flow/kit/kit.tcl OUTDIR"
     exit 2
 }
 set out [lindex $argv 0]
@@ -60,13 +60,26 @@ set cell_lefs {}
 foreach {flavour tag} $flavours {
     lappend cell_lefs [find_one $lef_dir/asap7sc7p5t_28_${tag}_1x_*.lef]
 }
-set macros {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
+set macros $env(BLOCK_MACROS)
 set macro_lefs {}
 set macro_libs {}
 foreach macro $macros {
     lappend macro_lefs [find_one $lef_dir/$macro.lef]
     lappend macro_libs [find_one $lib_dir/$macro.lib]
 }
+
+# clock pins of the macros, from their liberty
+set macro_clock_pins {}
+foreach macro $macros path $macro_libs {
+    set found [regexp -all -inline {\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*\mclock\s*:\s*true\s*;} [read_text $path]]
+    if {![llength $found]} {
+        fail "macro $macro has no clock pin in $path"
+    }
+    foreach {-> pin} $found {
+        lappend macro_clock_pins $pin
+    }
+}
+set macro_clock_pins [lsort -unique $macro_clock_pins]
 
 # liberty by corner, flavour and family
 set families {AO INVBUF OA SEQ SIMPLE}
@@ -344,6 +357,7 @@ write_lines $out/tech.tcl [list \
     "set ::kit(cell_lefs) [list $cell_lefs]" \
     "set ::kit(macro_lefs) [list $macro_lefs]" \
     "set ::kit(macros) [list $macros]" \
+    "set ::kit(macro_clock_pins) [list $macro_clock_pins]" \
     "set ::kit(corners) {ss tt ff}" \
     "set ::kit(libs,ss) [list [concat $libs(SS) $macro_libs]]" \
     "set ::kit(libs,tt) [list [concat $libs(TT) $macro_libs]]" \

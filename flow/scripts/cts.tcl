@@ -1,9 +1,10 @@
 source build/kit/setup.tcl
+source $::env(BLOCK_TCL)
 set_thread_count 8
 read_db build/pnr/4_place.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getName] in {clk rclk wclk}} {
+    if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getName] in $::kit(macro_clock_pins)} {
       dict lappend sram_pins $inst $pin
       $pin disconnect
     }
@@ -42,12 +43,16 @@ proc driver_of {net} {
   return ""
 }
 
-# fabric crossings from the south pins
-# The flow sdc bounds paths from clk inputs to hclk registers as crossings, counted
-# from the mean clk arrival, which leaves about 190 ps from the pin. Placement buffers
-# scan_en, the gates' test enable and rst_n as nets of thousands of loads, so the
-# fabric registers and gates in the south-west corner get branches of their own.
+# branches for crossings from the pins
+# The flow sdc bounds paths from inputs of one clock to registers of the branch clock as
+# crossings, counted from the mean arrival of the first clock, which leaves little time from
+# the pin. Placement buffers the scan enable, the gates' test enable and the resets as nets
+# of thousands of loads, so those registers, gates and reset pins get branches of their own.
 proc branch {name root pins} {
+  if {[llength $pins] == 0} {
+    puts "cts: no loads for $name"
+    return
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [expr {[llength $pins] > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
   set net [odb::dbNet_create $block $name]
@@ -112,31 +117,32 @@ proc input_root {port} {
 }
 
 # the clock of a register or gate, from its clock pin up through any gate to the port
-proc on_hclk {inst} {
+proc on_branch_clock {inst} {
   lassign $::kit(clock_gate) gate_cell gate_enable gate_clock
   set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq $gate_cell ? $gate_clock : "CLK"}]] getNet]
   while {[llength [$net getBTerms]] == 0} {
     set driver [[driver_of $net] getInst]
     set net [[$driver findITerm [expr {[[$driver getMaster] getName] eq $gate_cell ? $gate_clock : "A"}]] getNet]
   }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq "hclk"}]
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq $::design(branch_clock)}]
 }
 
 lassign $::kit(clock_gate) gate_cell gate_enable gate_clock gate_output gate_test
-set fabric_enables {}
-set fabric_gates {}
+set branch_enables {}
+set branch_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && [on_hclk $inst]} {
-    lappend fabric_enables [$inst findITerm SE]
-  } elseif {$master eq $gate_cell && [on_hclk $inst]} {
-    lappend fabric_gates [$inst findITerm $gate_test]
+  if {[string match SDFH* $master] && [on_branch_clock $inst]} {
+    lappend branch_enables [$inst findITerm SE]
+  } elseif {$master eq $gate_cell && [on_branch_clock $inst]} {
+    lappend branch_gates [$inst findITerm $gate_test]
   }
 }
-branch scan_enable_fabric [input_root scan_en] $fabric_enables
-branch clock_gate_test_fabric [[[$block findInst clock_gate_test_or] findITerm Y] getNet] $fabric_gates
-set reset_sync [$block findInst {u_bridge.u_core_reset_sync.first_stage$_DFF_P_}]
-branch core_reset_fabric [input_root rst_n] [list [$reset_sync findITerm D]]
+branch $::design(scan_enable_branch) [input_root $::design(scan_enable)] $branch_enables
+branch $::design(gate_test_branch) [[[$block findInst clock_gate_test_or] findITerm Y] getNet] $branch_gates
+foreach {branch_net port instance pin} $::design(port_branches) {
+  branch $branch_net [input_root $port] [list [[$block findInst $instance] findITerm $pin]]
+}
 
 # clock tree
 # The clock gates form the builder's second tree. Its default clusters of up to
@@ -149,7 +155,7 @@ clock_tree_synthesis -root_buf $::kit(cts_root_buffer) -buf_list $::kit(cts_buff
 # the port budgets now count from the mean register arrival; this is the last
 # read of the sdc in the session
 set ::clock_tree_built 1
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 estimate_parasitics -placement
 
 proc arrival {pin} {
@@ -161,17 +167,17 @@ set register_sum 0.0
 set registers 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && \
-      [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq "clk"} {
+      [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq $::design(macro_clock)} {
     set register_sum [expr {$register_sum + [arrival [$inst getName]/CLK]}]
     incr registers
   }
 }
 set register_mean [expr {$register_sum / $registers}]
 
-# taps on the ungated clk tree
+# taps on the ungated tree of the macro clock
 set taps {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} [$inst getName]]} {
+  if {![regexp "^(clkbuf|delaybuf)_.*_$::design(macro_clock)(_regs)?\$" [$inst getName]]} {
     continue
   }
   set net [[buffer_output $inst] getNet]

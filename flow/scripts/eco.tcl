@@ -5,7 +5,7 @@ source flow/scripts/names.tcl
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
 set ::clock_tree_built 1
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 # parasitics
 # Every net starts from the extracted SPEF. A net that the repair changes falls back

@@ -1,8 +1,9 @@
 source build/kit/setup.tcl
+source $::env(BLOCK_TCL)
 set_thread_count 4
 
 read_verilog $::env(NETLIST)
-link_design bac
+link_design $::env(BLOCK_NAME)
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
 
@@ -48,8 +49,8 @@ if {$flops == 0} {
   utl::error FLW 1 "the netlist holds no DFFHQN flops to size the core with"
 }
 
-set utilisation 0.52
-set margin 1.08
+set utilisation $::design(utilisation)
+set margin $::design(core_margin)
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::kit(site)]
   if {$site ne "NULL"} {
@@ -60,11 +61,12 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set core_target [expr {($cell_area + $macro_area) / $utilisation}]
 
-# die is 3:2 with the west edge long: (w - 2m)(1.5w - 2m) = core area
-set die_width [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_target)) / 3.0}]
+# die height is the aspect a times its width: (w - 2m)(aw - 2m) = core area
+set aspect $::design(aspect)
+set die_width [expr {($margin * (1 + $aspect) + sqrt(($margin * (1 - $aspect)) ** 2 + $aspect * $core_target)) / $aspect}]
 set die_width [snap_up $die_width [expr {2 * $site_width}]]
 while 1 {
-  set die_height [expr {1.5 * $die_width}]
+  set die_height [expr {$aspect * $die_width}]
   set core_width [snap_down [expr {$die_width - 2 * $margin}] $site_width]
   set core_height [snap_down [expr {$die_height - 2 * $margin}] $row_height]
   set core_area [expr {$core_width * $core_height}]
@@ -81,8 +83,8 @@ set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "core size: %d flops, %.1f um2 as synthesized, counted as scan flops" $flops $flop_area]
 puts [format "core size: cells %.1f um2 + macros %.1f um2 = %.1f um2, / %.2f = %.1f um2" \
   $cell_area $macro_area [expr {$cell_area + $macro_area}] $utilisation $core_target]
-puts [format "core size: die %.3f x %.3f um (3:2), core %.3f x %.3f um = %.1f um2, utilisation %.2f%%" \
-  $die_width $die_height $core_width $core_height $core_area \
+puts [format "core size: die %.3f x %.3f um (aspect %.2f), core %.3f x %.3f um = %.1f um2, utilisation %.2f%%" \
+  $die_width $die_height $aspect $core_width $core_height $core_area \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site $::kit(site) \
@@ -92,28 +94,20 @@ source $::kit(tracks)
 set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(clock_layers) -]
 
 # macro columns
-# each column lists its macros north to south; I1 and E1 are mirrored so that their pins face east
-set columns {
-  {I1 MY {u_iport.u_bank0 u_pg.u_bank0 u_pg.u_bank1 u_pg.u_bank2 u_pg.u_bank3}}
-  {I2 R0 {u_headroom.u_bank0 u_headroom.u_bank1 u_headroom.u_bank2 u_headroom.u_bank3 u_profiles.u_pg_profile1}}
-  {E1 MY {u_eport.u_bank0 u_queue.u_bank0 u_queue.u_bank1 u_queue.u_bank2 u_queue.u_bank3}}
-  {E2 R0 {u_profiles.u_queue_profile0 u_profiles.u_queue_profile1 u_profiles.u_pg_profile0}}
-}
-# I1 and I2 face across the ingress channel, E1 and E2 across the egress channel,
-# and I2 and E1 stand back to back
-set gaps {25.0 0.54 25.0}
-set halo_x 2.16
-set halo_y 1.08
-set pfc_strip 8.0
-set west_keepout 15.0
-set east_band_min 10.0
+set columns $::design(columns)
+set gaps $::design(channels)
+set halo_x $::design(halo_x)
+set halo_y $::design(halo_y)
+set north_strip $::design(north_strip)
+set west_keepout $::design(west_keepout)
+set east_band_min $::design(east_band_min)
 set m4_pitch 0.048
 # The single-port macros have an M4 pin 0.048 um from their lower edge, whose access
 # breaks spacing to an abutting macro below, so stacked macros stand apart.
 set stack_gap 0.48
 
 proc find_macro {path} {
-  set pattern "^[string map {. {[./]}} $path]\[./\]u_macro\$"
+  set pattern "^[string map {. {[./]}} $path]\$"
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
@@ -121,7 +115,7 @@ proc find_macro {path} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 2 "expected one macro under $path, found [llength $found]"
+    utl::error FLW 2 "expected one macro $path, found [llength $found]"
   }
   return [lindex $found 0]
 }
@@ -147,7 +141,7 @@ if {$macros != [llength $placed]} {
   utl::error FLW 3 "the column table places [llength $placed] of $macros macros"
 }
 
-# the spare width is split between the west band and the release fifo in the east
+# the spare width is split between the west band and the east band
 set spare [expr {$core_width - $column_width - [tcl::mathop::+ {*}$gaps]}]
 set west_band [snap_up [expr {max($west_keepout + $halo_x, $spare / 2.0)}] $site_width]
 set east_band [expr {$spare - $west_band}]
@@ -158,7 +152,7 @@ if {$east_band < $east_band_min} {
 }
 
 # macro y on the m4 pitch puts every sram pin on an m4 track
-set column_top [snap_down [expr {$core_y1 - $pfc_strip - $halo_y}] $m4_pitch]
+set column_top [snap_down [expr {$core_y1 - $north_strip - $halo_y}] $m4_pitch]
 set x [expr {$core_x0 + $west_band}]
 set locations {}
 foreach column $columns gap [concat $gaps 0] {
@@ -174,7 +168,7 @@ foreach column $columns gap [concat $gaps 0] {
     set width [expr {max($width, [um [$master getWidth]])}]
   }
   set height [expr {$column_top - $top - $stack_gap}]
-  set need [expr {$height + 2 * $halo_y + $pfc_strip}]
+  set need [expr {$height + 2 * $halo_y + $north_strip}]
   puts [format "column %s: x %.3f, %d macros, %.3f um tall, with halo and strip %.3f of %.3f um" \
     $name $x [llength $paths] $height $need $core_height]
   if {$need > $core_height} {
@@ -195,28 +189,22 @@ foreach inst $placed {
 }
 
 # pins
-# the pfc bus is spread evenly over the north edge in bit order, on m5 tracks
+# the north bus is spread evenly over the north edge in bit order, on m5 tracks
 set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
 set m5_offset [um [lindex $m5_tracks 0]]
 set m5_pitch [um [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
-set pfc_bits [llength [get_ports pfc_xoff*]]
-for {set bit 0} {$bit < $pfc_bits} {incr bit} {
-  set x [expr {$core_x0 + ($bit + 0.5) * $core_width / $pfc_bits}]
+set north_bus $::design(north_bus)
+set north_bits [expr {$north_bus eq "" ? 0 : [llength [get_ports $north_bus*]]}]
+for {set bit 0} {$bit < $north_bits} {incr bit} {
+  set x [expr {$core_x0 + ($bit + 0.5) * $core_width / $north_bits}]
   set x [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
-  place_pin -pin_name "pfc_xoff\[$bit\]" -layer M5 -location [list $x [expr {$die_height - 0.042}]] \
+  place_pin -pin_name "$north_bus\[$bit\]" -layer M5 -location [list $x [expr {$die_height - 0.042}]] \
     -pin_size {0.024 0.084} -force_to_die_boundary
 }
 
-set_io_pin_constraint -pin_names [get_ports adm_*] \
-  -region left:[expr {0.35 * $die_height}]-[expr {0.70 * $die_height}]
-set_io_pin_constraint -pin_names [get_ports rel_*] \
-  -region right:[expr {0.35 * $die_height}]-[expr {0.65 * $die_height}]
-set_io_pin_constraint -pin_names [get_ports ahb_*] \
-  -region bottom:[expr {$core_x0 + 2.0}]-[expr {0.42 * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {clk hclk}] \
-  -region bottom:[expr {0.5 * $die_width - 1.0}]-[expr {0.5 * $die_width + 1.0}]
-set_io_pin_constraint -pin_names [get_ports {rst_n hresetn scan_en test_mode scan_in* scan_out*}] \
-  -region bottom:[expr {0.55 * $die_width}]-[expr {$die_width - $core_x0 - 2.0}]
+foreach {ports edge from to} $::design(pin_regions) {
+  set_io_pin_constraint -pin_names [get_ports $ports] -region $edge:[expr $from]-[expr $to]
+}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # taps

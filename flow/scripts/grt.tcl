@@ -4,7 +4,7 @@ read_db build/pnr/5_cts.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
 set ::clock_tree_built 1
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 # layers
 # signals and clocks stay on M2 to M7, and M8 and M9 carry the grid alone

@@ -1,4 +1,5 @@
 source build/kit/setup.tcl
+source $::env(BLOCK_TCL)
 set_thread_count 4
 read_db build/pnr/2_floorplan.odb
 source $::kit(rc)
@@ -85,7 +86,7 @@ proc drop_terms {density strap_pitch} {
 }
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 set_power_activity -global -activity 0.2
 set supply $::kit(voltage,ss)
 set scene [sta::cmd_scene]
@@ -115,7 +116,7 @@ dict for {term volts} $terms {
 
 # macros
 # sign-off adds the full-load figure to the liberty power of every macro
-set requirement {fakeregfile_128x64 3e-3 fakeregfile_64x64 3e-3 fakeram7_256x32 2e-3}
+set requirement $::design(macro_power)
 set macro_density 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

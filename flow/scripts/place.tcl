@@ -3,7 +3,7 @@ set_thread_count 4
 read_db build/pnr/3_scan.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 # global placement
 # the scan stage placed the cells once to order the chains; this pass is timing
@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # electrical repair
 # Synthesis buffers are removed first. Left in place, repair_design strings long
-# single-fanout chains along the spread loads of wide nets (the pfc enables
+# single-fanout chains along the spread loads of wide nets (the widest enables
 # reached 80 buffers), while gain buffering builds a tree for each such net.
 # One tie cell drives the constant write masks of ten macros, so every tie is split.
 remove_buffers

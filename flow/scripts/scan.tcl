@@ -1,11 +1,12 @@
 source build/kit/setup.tcl
+source $::env(BLOCK_TCL)
 set_thread_count 4
 read_db build/pnr/2_1_pdn.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
 
 set block [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $::design(scan_enable)]
 
 proc driver_of {net} {
   foreach pin [$net getITerms] {
@@ -84,13 +85,13 @@ if {[llength $others] > 0} {
 }
 
 # clock gates
-# Synthesis ties the test enable low. It is driven by scan_en or test_mode, so that
-# test_mode alone holds every gate open, from one OR2 in the first row beside the two pins.
+# Synthesis ties the test enable low. It is driven by the scan enable or test mode, so that
+# test mode alone holds every gate open, from one OR2 in the first row beside the two pins.
 set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
 set gate_test_net [odb::dbNet_create $block clock_gate_test]
 set gate_test_or [odb::dbInst_create $block $or_master clock_gate_test_or]
 [$gate_test_or findITerm A] connect $scan_enable
-[$gate_test_or findITerm B] connect [$block findNet test_mode]
+[$gate_test_or findITerm B] connect [$block findNet $::design(test_mode)]
 [$gate_test_or findITerm Y] connect $gate_test_net
 
 proc pin_centre_x {name} {
@@ -107,7 +108,7 @@ foreach candidate [$block getRows] {
 lassign [$row getOrigin] row_x row_y
 set site_width [[$row getSite] getWidth]
 set or_width [$or_master getWidth]
-set wanted [expr {([pin_centre_x scan_en] + [pin_centre_x test_mode]) / 2 - $or_width / 2}]
+set wanted [expr {([pin_centre_x $::design(scan_enable)] + [pin_centre_x $::design(test_mode)]) / 2 - $or_width / 2}]
 set x [expr {$row_x + round(double($wanted - $row_x) / $site_width) * $site_width}]
 
 # step east past any tap cell in the way
@@ -146,7 +147,7 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-puts "scan: $gates clock gates enabled by scan_en or test_mode"
+puts "scan: $gates clock gates enabled by $::design(scan_enable) or $::design(test_mode)"
 global_connect
 
 # placement for stitching
@@ -202,10 +203,13 @@ proc next_stage {inst} {
 }
 
 set grouped [dict create]
-set units [dict create clk {} hclk {}]
+set units [dict create]
+foreach {clock count} $::design(scan_chains) {
+  dict set units $clock {}
+}
 set synchronisers 0
 foreach inst [$block getInsts] {
-  if {[regexp {sync[./]first_stage} [$inst getName]]} {
+  if {[regexp $::design(synchroniser) [$inst getName]]} {
     set group [list $inst]
     while {[set next [next_stage [lindex $group end]]] ne ""} {
       lappend group $next
@@ -225,7 +229,7 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_port [$inst findITerm CLK]]
   if {![dict exists $units $clock]} {
-    utl::error FLW 11 "[$inst getName] is clocked from '$clock', not from clk or hclk"
+    utl::error FLW 11 "[$inst getName] is clocked from '$clock', not from [join [dict keys $units] { or }]"
   }
   dict lappend units $clock [list $inst]
 }
@@ -280,16 +284,19 @@ proc port_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-set ports {}
-foreach chain {0 1 2 3 4 5 6 7} {
-  lappend ports [list $chain [expr {[port_x "scan_in\[$chain\]"] + [port_x "scan_out\[$chain\]"]}]]
-}
-set core_chains [lmap entry [lsort -real -index 1 $ports] {lindex $entry 0}]
 set chains [dict create]
-foreach strip [split_strips [dict get $units clk] 8] chain $core_chains {
-  dict set chains $chain [list clk [route_strip $strip]]
+set first 0
+foreach {clock count} $::design(scan_chains) {
+  set ports {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lappend ports [list $chain [expr {[port_x "$::design(scan_in)\[$chain\]"] + [port_x "$::design(scan_out)\[$chain\]"]}]]
+  }
+  set clock_chains [lmap entry [lsort -real -index 1 $ports] {lindex $entry 0}]
+  foreach strip [split_strips [dict get $units $clock] $count] chain $clock_chains {
+    dict set chains $chain [list $clock [route_strip $strip]]
+  }
+  incr first $count
 }
-dict set chains 8 [list hclk [route_strip [dict get $units hclk]]]
 
 # stitching
 # SDFHx1 has only QN, so each link inverts the data; the chain file gives the parity
@@ -304,21 +311,22 @@ puts $chain_file "# parity of the value the flop holds against the bit shifted i
 puts $chain_file "# instance names are the netlist's escaped names without the backslash"
 foreach chain [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $chain] clock flops
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [port_net "$::design(scan_in)\[$chain\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # scan_out keeps the buffer that synthesis put in front of it
-  set out_net [port_net "scan_out\[$chain\]"]
+  # the scan output keeps the buffer that synthesis put in front of it
+  set out_net [port_net "$::design(scan_out)\[$chain\]"]
   set buffer_input [lindex [loads_of_inst [[driver_of $out_net] getInst]] 0]
   lappend tie_nets [$buffer_input getNet]
   $buffer_input disconnect
   $buffer_input connect $previous
 
   set length [llength $flops]
-  puts $chain_file [format "chain %d %s %d scan_in\[%d\] scan_out\[%d\] %d" $chain $clock $length $chain $chain [expr {$length % 2}]]
+  puts $chain_file [format "chain %d %s %d %s\[%d\] %s\[%d\] %d" $chain $clock $length \
+    $::design(scan_in) $chain $::design(scan_out) $chain [expr {$length % 2}]]
   set position 0
   foreach inst $flops {
     puts $chain_file [format "%d %d %s %d" $chain $position [string map {\\ ""} [$inst getName]] \

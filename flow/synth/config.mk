@@ -1,8 +1,8 @@
 include build/kit/kit.mk
 
-export DESIGN_NAME = bac
+export DESIGN_NAME = $(BLOCK_NAME)
 export PLATFORM = asap7
-export SDC_FILE = constraints/bac_flow.sdc
+export SDC_FILE = $(BLOCK_FLOW_SDC)
 export SYNTH_HDL_FRONTEND = slang
 
 # slow corner, lvt only
@@ -19,7 +19,7 @@ export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(BLOCK_SYNTH_PERIOD_PS)
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 

@@ -2,10 +2,10 @@
 set ::kit_corners ss
 source build/kit/setup.tcl
 read_verilog $::env(NETLIST)
-link_design bac
+link_design $::env(BLOCK_NAME)
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 # cell counts by kind, macros apart
 set counts [dict create total 0 flops 0 clock_gates 0 buffers 0 inverters 0 ties 0 macros 0 logic 0]
