@@ -24,7 +24,7 @@ $(error BLOCK_DIR must name one block folder, not '$(BLOCK_DIR)')
 endif
 include $(BLOCK_DIR)/block.mk
 BLOCK_TCL := $(BLOCK_DIR)/block.tcl
-export BLOCK_NAME BLOCK_TCL BLOCK_MACROS BLOCK_SYNTH_PERIOD_PS BLOCK_FLOW_SDC BLOCK_MODES \
+export BLOCK_NAME BLOCK_TCL BLOCK_KEEP_REGISTERS BLOCK_MACROS BLOCK_SYNTH_PERIOD_PS BLOCK_FLOW_SDC BLOCK_MODES \
     $(addprefix BLOCK_SDC_,$(BLOCK_MODES))
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -32,7 +32,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation signoff ci check-floorplan clean FORCE
+.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation signoff ci check-floorplan clean FORCE
 
 all: finish
 
@@ -104,6 +104,7 @@ $(SYNTH_DIR)/$(BLOCK_NAME)_report.txt: $(SYNTH_DIR)/.report_inputs
 
 # layout stages: floorplan, scan, place, cts, route, finish, ci-place
 -include flow/pnr.mk
+include flow/handoff.mk
 
 bench:
 	$(SIGNOFF) run $(BLOCK_SIGNOFF) --only design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/bench
@@ -135,7 +136,7 @@ scan-shift: $(PNR_DIR)/3_scan.odb
 	tests/scan_shift.sh $(PNR_DIR)/3_scan.odb $(PNR_DIR)/scan_chains.txt
 
 scan-shift-final: $(PNR_DIR)/6_final.odb
-	SCAN_SHIFT_DIR=build/scan_shift_final tests/scan_shift.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt
+	SCAN_SHIFT_DIR=build/scan_shift_final tests/scan_shift.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains_cts.txt
 
 check-correlation: $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_1_grt_func.rpt
 	ODB=$(PNR_DIR)/6_final.odb GRT_REPORT=$(PNR_DIR)/5_1_grt_func.rpt SIGNOFF_REPORT=$(SIGNOFF_DIR)/$(BLOCK_NAME)/report.json \
@@ -151,3 +152,7 @@ clean:
 	rm -rf build/* build/.[!.]*
 
 FORCE:
+
+# global route against extraction, path by path, on the routed block before the eco
+path-correlation: $(PNR_DIR)/5_2_route.spef
+	CORRELATION_DIR=build/correlation/paths $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/path_correlation.tcl

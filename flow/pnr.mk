@@ -1,16 +1,17 @@
 PNR_DIR := build/pnr
-HANDOFF_DIR := build/handoff
 NETLIST := $(SYNTH_DIR)/$(BLOCK_NAME).v
 
 # placement results depend on the thread count, so the layout stages pin their own
 PNR_THREADS := 4
 ROUTE_THREADS := 8
+# detailed routing alone takes most of the machine
+DRT_THREADS := 12
 
 PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl) $(BLOCK_DIR)/block.mk $(BLOCK_TCL)
 PNR_SDC := $(BLOCK_FLOW_SDC_FILES)
 CI_ODB := $(PNR_DIR)/3_scan.odb
 
-.PHONY: floorplan scan place cts grt route eco finish handoff ci-place
+.PHONY: floorplan scan place cts grt route eco finish ci-place
 
 floorplan: $(PNR_DIR)/2_1_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
@@ -20,7 +21,6 @@ grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
-handoff: $(addprefix $(HANDOFF_DIR)/$(BLOCK_NAME),.lef _ss.lib _ff.lib .v _ss.spef _ff.spef $(BLOCK_MODES:%=_%.sdc) .gds)
 ci-place: $(CI_ODB)
 
 # one stage: SCRIPT, LOG, and THREADS where not PNR_THREADS
@@ -55,7 +55,7 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/.place_inputs
 	$(call pnr_stage,flow/scripts/place.tcl,$(PNR_DIR)/4_place.log)
 
 $(PNR_DIR)/.cts_inputs: FORCE $(PNR_DIR)/4_place.odb
-	$(call stamp,flow/scripts/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(PNR_DIR)/4_place.odb $(PNR_DIR)/scan_chains.txt $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/.cts_inputs
 	$(call pnr_stage,flow/scripts/cts.tcl,$(PNR_DIR)/5_cts.log,$(ROUTE_THREADS))
@@ -73,10 +73,10 @@ $(PNR_DIR)/5_1_grt_func.rpt: $(PNR_DIR)/.grt_report_inputs
 	$(call pnr_stage,flow/scripts/grt_report.tcl,$(PNR_DIR)/5_1_grt_report.log,4)
 
 $(PNR_DIR)/.route_inputs: FORCE $(PNR_DIR)/5_1_grt.odb
-	$(call stamp,flow/scripts/route.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT),$(ROUTE_THREADS))
+	$(call stamp,flow/scripts/route.tcl $(PNR_DIR)/5_1_grt.odb $(PNR_KIT),$(DRT_THREADS))
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/.route_inputs
-	$(call pnr_stage,flow/scripts/route.tcl,$(PNR_DIR)/5_2_route.log,$(ROUTE_THREADS))
+	$(call pnr_stage,flow/scripts/route.tcl,$(PNR_DIR)/5_2_route.log,$(DRT_THREADS))
 
 $(PNR_DIR)/.extract_inputs: FORCE $(PNR_DIR)/5_2_route.odb
 	$(call stamp,flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_KIT) $(KIT_PLATFORM)/rcx_patterns.rules,$(ROUTE_THREADS))
@@ -85,10 +85,10 @@ $(PNR_DIR)/5_2_route.spef: $(PNR_DIR)/.extract_inputs
 	$(call pnr_stage,flow/scripts/extract.tcl,$(PNR_DIR)/5_2_extract.log,$(ROUTE_THREADS))
 
 $(PNR_DIR)/.eco_inputs: FORCE $(PNR_DIR)/5_2_route.spef
-	$(call stamp,flow/scripts/eco.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(DRT_THREADS))
 
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/.eco_inputs
-	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(ROUTE_THREADS))
+	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(DRT_THREADS))
 
 $(PNR_DIR)/.finish_inputs: FORCE $(PNR_DIR)/5_3_eco.odb
 	$(call stamp,flow/scripts/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
@@ -110,25 +110,3 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/.stream_inputs
 	$(PYTHON_EXE) flow/scripts/stream.py --tech $(KIT_PLATFORM)/KLayout/asap7.lyt --def $(PNR_DIR)/6_final.def \
 	    --top $(BLOCK_NAME) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }
-
-# hand-off views
-
-$(HANDOFF_DIR)/.inputs: FORCE $(PNR_DIR)/6_final.odb
-	$(call stamp,flow/scripts/handoff.tcl flow/scripts/model.tcl $(PNR_DIR)/6_final.odb $(PNR_KIT) \
-	    $(wildcard constraints/*.sdc),$(ROUTE_THREADS))
-
-$(addprefix $(HANDOFF_DIR)/$(BLOCK_NAME),.lef .v _ss.spef _ff.spef) &: $(HANDOFF_DIR)/.inputs
-	$(call pnr_stage,flow/scripts/handoff.tcl,$(HANDOFF_DIR)/handoff.log,$(ROUTE_THREADS))
-
-# one session a corner, so that neither view takes the other's delays
-# the timing models are written in the main mode, the first, whose sdc comes with them
-$(HANDOFF_DIR)/$(BLOCK_NAME)_%.lib: $(HANDOFF_DIR)/$(BLOCK_NAME)_%.spef
-	CORNER=$* MODE=$(firstword $(BLOCK_MODES)) $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
-
-$(HANDOFF_DIR)/$(BLOCK_NAME)_$(firstword $(BLOCK_MODES)).sdc: $(HANDOFF_DIR)/$(BLOCK_NAME)_ss.lib ;
-
-$(HANDOFF_DIR)/$(BLOCK_NAME)_%.sdc: $(HANDOFF_DIR)/$(BLOCK_NAME)_ss.spef
-	CORNER=ss MODE=$* $(call pnr_stage,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$*.log,$(ROUTE_THREADS))
-
-$(HANDOFF_DIR)/$(BLOCK_NAME).gds: $(PNR_DIR)/6_final.gds
-	cp $< $@

@@ -62,3 +62,13 @@ set ::design(gate_test_branch) clock_gate_test_fabric
 set ::design(port_branches) {
   core_reset_fabric rst_n {u_bridge.u_core_reset_sync.first_stage$_DFF_P_} D
 }
+
+# distribution trees built in placement
+# rst_n has 553 ps from its pin to every core flop, and its inverse serves 226 loads.
+# Each copy of the initialiser's ready flop serves the write selects of one engine's
+# macros. Entries: {port PORT PREFIX INVERSE_PREFIX} or {registers PATTERN OUTPUT
+# PREFIX}, where the pattern's one group numbers the copies.
+set ::design(distribution_trees) {
+  {port rst_n reset_tree reset_inverse_tree}
+  {registers {^u_init\.ready_copy\\?\[(\d+)\\?\]} QN ready_copy_tree}
+}

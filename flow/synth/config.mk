@@ -27,3 +27,5 @@ export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_SCRIPT = flow/synth/synth.tcl
 export CLOCK_GATE_CELL = $(KIT_CLOCK_GATE)
 export CLOCK_GATE_MIN_FLOPS = 8
+# registers that synthesis must not merge, named by the block
+export SYNTH_KEEP_REGISTERS = $(BLOCK_KEEP_REGISTERS)

@@ -8,7 +8,9 @@ The picture is the routed database of run route-2 after its ECO (west edge on th
 
 **Status: not signed off.** The complete `signoff run signoff/bac.toml` on the routed, ECO'd block of run route-2 (run signoff-2, `runs/signoff-2.rst`) passes every check in both modes but one: 8 pins exceed the 320 ps slew limit, by up to 21 ps, on three nets that placement buffered by gain. Setup is met at SS by 11.7 ps and hold at FF by 6.4 ps on top of the 8 ps uncertainty; routing, DRC, LVS, power, IR drop (0.99%), crossings, equivalence and gate-level simulation pass. The slew miss stands in `signoff/pending` with the one known misstatement of the locked limits. The project's own scripts (floorplan, scan shift on the final netlist, SLVT share, correlation) pass on the same run.
 
-The RTL is frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2).
+The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"), and the die is unchanged.
+
+The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb. The flow at this commit (reset and ready trees, a fanout limit, scan chains ordered by clock-tree leaf, an ECO that judges slew on the extracted parasitics and keeps the fill) has been run through global route only (run route-3, `runs/route-3.rst`): its routed block, ECO and sign-off have not been recorded, so nothing at this commit is signed off.
 
 ## Targets
 
@@ -54,6 +56,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the four-state check, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
 | `make synth`, `make place` | synthesis and the layout stages up to placement |
 | `make signoff` | every stage to GDS, then `signoff run signoff/bac.toml` and the own checks |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, a Liberty model for SS and FF, and the SDC of each mode |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`_min`), and a plain SDC for each mode and corner (`doc/integration.rst`) |
+| `make check-views` | the views compared with the database they come from and with sign-off's reports of it |
 
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
