@@ -1,11 +1,11 @@
 PNR_DIR ?= build/pnr
 HANDOFF_DIR ?= build/handoff
-SIGNOFF_REPORTS ?= build/signoff/bac
+SIGNOFF_REPORTS ?= build/signoff/$(BLOCK_NAME)
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss ff
-HANDOFF_MODES := func shift
+HANDOFF_MODES := $(BLOCK_MODES)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/bac,.gds .lef .v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%_min.lib) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(BLOCK_NAME),.gds .lef .v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%_min.lib) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
 
 .PHONY: handoff check-views
@@ -23,19 +23,25 @@ $(HANDOFF_DIR)/.inputs: FORCE $(PNR_DIR)/6_final.odb
 	$(call stamp,flow/scripts/handoff.tcl $(PNR_DIR)/6_final.odb $(PNR_KIT),$(HANDOFF_THREADS))
 
 $(HANDOFF_DIR)/.model_inputs: FORCE $(HANDOFF_DIR)/.inputs
-	$(call stamp,flow/scripts/model.tcl $(HANDOFF_DIR)/.inputs $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(HANDOFF_THREADS))
+	$(call stamp,flow/scripts/model.tcl $(HANDOFF_DIR)/.inputs $(BLOCK_FLOW_SDC_FILES) $(foreach mode,$(BLOCK_MODES),$(BLOCK_SDC_$(mode))),$(HANDOFF_THREADS))
 
-$(HANDOFF_DIR)/bac.lef $(HANDOFF_DIR)/bac.v $(HANDOFF_DIR)/bac_ss.spef $(HANDOFF_DIR)/bac_ff.spef &: $(HANDOFF_DIR)/.inputs
+$(HANDOFF_DIR)/$(BLOCK_NAME).lef $(HANDOFF_DIR)/$(BLOCK_NAME).v $(HANDOFF_DIR)/$(BLOCK_NAME)_ss.spef $(HANDOFF_DIR)/$(BLOCK_NAME)_ff.spef &: $(HANDOFF_DIR)/.inputs
 	$(call handoff_session,flow/scripts/handoff.tcl,$(HANDOFF_DIR)/handoff.log)
 
 # one session a corner, so that neither view takes the other's delays
-$(HANDOFF_DIR)/bac_%.lib $(HANDOFF_DIR)/bac_%_min.lib $(HANDOFF_DIR)/bac_func_%.sdc: $(HANDOFF_DIR)/bac_%.spef $(HANDOFF_DIR)/.model_inputs
-	CORNER=$* MODE=func $(call handoff_session,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_func_$*.log)
+# The timing models are written in the first mode, the main one, and each other mode
+# gives its plain SDC alone.
+MAIN_MODE := $(firstword $(HANDOFF_MODES))
+$(HANDOFF_DIR)/$(BLOCK_NAME)_%.lib $(HANDOFF_DIR)/$(BLOCK_NAME)_%_min.lib $(HANDOFF_DIR)/$(BLOCK_NAME)_$(MAIN_MODE)_%.sdc: $(HANDOFF_DIR)/$(BLOCK_NAME)_%.spef $(HANDOFF_DIR)/.model_inputs
+	CORNER=$* MODE=$(MAIN_MODE) $(call handoff_session,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$(MAIN_MODE)_$*.log)
 
-$(HANDOFF_DIR)/bac_shift_%.sdc: $(HANDOFF_DIR)/bac_%.spef $(HANDOFF_DIR)/.model_inputs
-	CORNER=$* MODE=shift $(call handoff_session,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_shift_$*.log)
+define mode_sdc
+$(HANDOFF_DIR)/$(BLOCK_NAME)_$(1)_%.sdc: $(HANDOFF_DIR)/$(BLOCK_NAME)_%.spef $(HANDOFF_DIR)/.model_inputs
+	CORNER=$$* MODE=$(1) $$(call handoff_session,flow/scripts/model.tcl,$(HANDOFF_DIR)/model_$(1)_$$*.log)
+endef
+$(foreach mode,$(wordlist 2,$(words $(HANDOFF_MODES)),$(HANDOFF_MODES)),$(eval $(call mode_sdc,$(mode))))
 
-$(HANDOFF_DIR)/bac.gds: $(PNR_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(BLOCK_NAME).gds: $(PNR_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

@@ -1,5 +1,5 @@
 PNR_DIR := build/pnr
-NETLIST := $(SYNTH_DIR)/bac.v
+NETLIST := $(SYNTH_DIR)/$(BLOCK_NAME).v
 
 # placement results depend on the thread count, so the layout stages pin their own
 PNR_THREADS := 4
@@ -7,9 +7,8 @@ ROUTE_THREADS := 8
 # detailed routing alone takes most of the machine
 DRT_THREADS := 12
 
-PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl)
-PNR_SDC := $(wildcard constraints/bac_flow.sdc constraints/bac_clocks_func.sdc constraints/bac_common.sdc \
-    constraints/bac_ports_func.sdc) /opt/signoff/sdc.tcl
+PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl) $(BLOCK_DIR)/block.mk $(BLOCK_TCL)
+PNR_SDC := $(BLOCK_FLOW_SDC_FILES)
 CI_ODB := $(PNR_DIR)/3_scan.odb
 
 .PHONY: floorplan scan place cts grt route eco finish ci-place
@@ -109,5 +108,5 @@ $(PNR_DIR)/.stream_inputs: FORCE $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/.stream_inputs
 	$(PYTHON_EXE) flow/scripts/stream.py --tech $(KIT_PLATFORM)/KLayout/asap7.lyt --def $(PNR_DIR)/6_final.def \
-	    --top bac --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
+	    --top $(BLOCK_NAME) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }

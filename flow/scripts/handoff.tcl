@@ -3,12 +3,13 @@ set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : 
 source build/kit/setup.tcl
 read_db $pnr_dir/6_final.odb
 file mkdir $handoff_dir
+set name $::env(BLOCK_NAME)
 
 # netlist
 # the physical cells go out in both flavours, since the slvt ones stand in the layout too
 set physical [concat $::kit(tap_cell) $::kit(fill_cells)]
 set physical [concat $physical [lmap cell $physical { regsub {_L$} $cell _SL }]]
-write_verilog -remove_cells $physical $handoff_dir/bac.v
+write_verilog -remove_cells $physical $handoff_dir/$name.v
 
 # abstract
 # The full obstruction that OpenROAD writes over every occupied layer also covers the supply
@@ -25,10 +26,10 @@ foreach net [$block getNets] {
   }
 }
 
-set raw $handoff_dir/bac.lef.raw
+set raw $handoff_dir/$name.lef.raw
 write_abstract_lef -bloat_occupied_layers $raw
 set in [open $raw]
-set out [open $handoff_dir/bac.lef w]
+set out [open $handoff_dir/$name.lef w]
 set section ""
 set dropped 0
 while {[gets $in line] >= 0} {
@@ -57,5 +58,5 @@ if {$dropped == 0} {
 # parasitics. The database is not written after extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::kit(platform)/rcx_patterns.rules
-write_spef $handoff_dir/bac_ss.spef
-file copy -force $handoff_dir/bac_ss.spef $handoff_dir/bac_ff.spef
+write_spef $handoff_dir/${name}_ss.spef
+file copy -force $handoff_dir/${name}_ss.spef $handoff_dir/${name}_ff.spef

@@ -1,5 +1,6 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set design_name $::env(BLOCK_NAME)
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 source build/kit/tech.tcl
@@ -34,7 +35,7 @@ foreach lib $::kit(libs,$corner) {
   read_liberty -corner $corner $lib
 }
 read_db $pnr_dir/6_final.odb
-set spef $handoff_dir/bac_$corner.spef
+set spef $handoff_dir/${design_name}_$corner.spef
 
 # constraints as sign-off reads them
 # The SDC picks the register nearest the mean clock arrival as the reference of every port
@@ -43,7 +44,7 @@ set spef $handoff_dir/bac_$corner.spef
 # wire models that it built before set_load reached the outputs.
 read_spef -corner $corner $spef
 set ::clock_tree_built 1
-read_sdc constraints/bac_$mode.sdc
+read_sdc $::env(BLOCK_SDC_$mode)
 read_spef -corner $corner $spef
 
 puts "model: $mode at $corner with the port drivers and loads of the constraints"
@@ -56,7 +57,7 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -di
 # The reference pins of the port delays lie inside the block, so each delay is written with
 # that register's clock arrival added (inputs) or taken off (outputs). The timer uses the late
 # arrival for -max and the early one for -min, and so does the written value.
-set written $handoff_dir/bac_${mode}_$corner.sdc.tmp
+set written $handoff_dir/${design_name}_${mode}_$corner.sdc.tmp
 write_sdc -no_timestamp -digits 4 $written
 set in [open $written]
 set text [string map [list "\\\n" ""] [read $in]]
@@ -85,7 +86,7 @@ foreach line [split $text \n] {
   lappend lines [format "%s %.4f %s %s" $command $value $options $rest]
 }
 
-set out [open $handoff_dir/bac_${mode}_$corner.sdc w]
+set out [open $handoff_dir/${design_name}_${mode}_$corner.sdc w]
 puts $out "# mode $mode at $corner, written by flow/scripts/model.tcl from $pnr_dir/6_final.odb"
 puts $out "# Every port delay holds the clock arrival (ps) at the register that the constraints take as"
 puts $out "# the mean of its clock, late for -max and early for -min:"
@@ -96,7 +97,7 @@ dict for {clock pins} $references {
 }
 puts $out [join $lines \n]
 close $out
-puts "model: wrote $handoff_dir/bac_${mode}_$corner.sdc with [dict size $references] clock arrivals as values"
+puts "model: wrote $handoff_dir/${design_name}_${mode}_$corner.sdc with [dict size $references] clock arrivals as values"
 
 # timing model
 # write_timing_model leaves out the derates: its setup and hold arcs miss the early and late
@@ -105,7 +106,7 @@ puts "model: wrote $handoff_dir/bac_${mode}_$corner.sdc with [dict size $referen
 # constraints' drivers and loads is taken here, the same ports are timed again through the
 # model in an sta session that applies the plain SDC, and every arc is moved by the difference.
 # Outputs get a second library with the early delays, which the chip reads with -min.
-if {$mode eq "func"} {
+if {$mode eq [lindex $::env(BLOCK_MODES) 0]} {
   # worst slack in ps of a port's paths, of one clock if named; empty where there is none
   set slack_proc {
     proc slack_of {port side edge {clock ""}} {
@@ -152,8 +153,8 @@ if {$mode eq "func"} {
       set_input_transition -$side -$edge $transition $port
     }
   }
-  set raw $handoff_dir/bac_${corner}_raw.lib
-  write_timing_model -scene $corner -library_name bac_$corner -cell_name bac $raw
+  set raw $handoff_dir/${design_name}_${corner}_raw.lib
+  write_timing_model -scene $corner -library_name ${design_name}_$corner -cell_name $design_name $raw
   set in [open $raw]
   set library [read $in]
   close $in
@@ -207,7 +208,7 @@ if {$mode eq "func"} {
   report_worst_slack -max -digits 2
 
   # the same ports through the model
-  set wrapper $handoff_dir/bac_top_$corner.v
+  set wrapper $handoff_dir/${design_name}_top_$corner.v
   set buses [dict create]
   foreach {name direction} $ports {
     if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
@@ -219,16 +220,16 @@ if {$mode eq "func"} {
     }
   }
   set out [open $wrapper w]
-  puts $out "module bac_top ([join [dict keys $buses] {, }]);"
+  puts $out "module ${design_name}_top ([join [dict keys $buses] {, }]);"
   dict for {base indices} $buses {
     set range [expr {[llength $indices] ? "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] " : ""}]
     puts $out "  [dict get $kinds $base] $range$base;"
   }
-  puts $out "  bac u_bac ([join [lmap base [dict keys $buses] { string cat .$base ($base) }] {, }]);"
+  puts $out "  $design_name u_$design_name ([join [lmap base [dict keys $buses] { string cat .$base ($base) }] {, }]);"
   puts $out "endmodule"
   close $out
 
-  set script $handoff_dir/bac_top_$corner.tcl
+  set script $handoff_dir/${design_name}_top_$corner.tcl
   set out [open $script w]
   puts $out [list source build/kit/tech.tcl]
   foreach lib $::kit(libs,$corner) {
@@ -239,10 +240,10 @@ if {$mode eq "func"} {
   }
   puts $out [list read_liberty $raw]
   puts $out [list read_verilog $wrapper]
-  puts $out "link_design bac_top"
-  puts $out [list read_sdc $handoff_dir/bac_${mode}_$corner.sdc]
-  puts $out "set_timing_derate -cell_delay -early 1.0 \[get_cells u_bac\]"
-  puts $out "set_timing_derate -cell_delay -late 1.0 \[get_cells u_bac\]"
+  puts $out "link_design ${design_name}_top"
+  puts $out [list read_sdc $handoff_dir/${design_name}_${mode}_$corner.sdc]
+  puts $out "set_timing_derate -cell_delay -early 1.0 \[get_cells u_$design_name\]"
+  puts $out "set_timing_derate -cell_delay -late 1.0 \[get_cells u_$design_name\]"
   puts $out $slack_proc
   puts $out [list set split [dict keys $split]]
   puts $out {
@@ -329,8 +330,8 @@ foreach key $split {
       set result [string replace $result $first $last $text]
     }
     set suffix [expr {$view eq "setup" ? "" : "_min"}]
-    regsub {library \(bac_\w+\)} $result "library (bac_$corner$suffix)" result
-    set out [open $handoff_dir/bac_$corner$suffix.lib w]
+    regsub "library \\(${design_name}_\\w+\\)" $result "library (${design_name}_$corner$suffix)" result
+    set out [open $handoff_dir/${design_name}_$corner$suffix.lib w]
     puts -nonewline $out $result
     close $out
   }

@@ -1,9 +1,10 @@
 source build/kit/setup.tcl
+source $::env(BLOCK_TCL)
 set_thread_count 4
 read_db build/pnr/3_scan.odb
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
-read_sdc constraints/bac_flow.sdc
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 # global placement
 # the scan stage placed the cells once to order the chains; this pass is timing
@@ -14,7 +15,7 @@ estimate_parasitics -placement
 
 # electrical repair
 # Synthesis buffers are removed first. Left in place, repair_design strings long
-# single-fanout chains along the spread loads of wide nets (the pfc enables
+# single-fanout chains along the spread loads of wide nets (the widest enables
 # reached 80 buffers), while gain buffering builds a tree for each such net.
 # Gain buffering sizes each stage by capacitance alone, and gave single BUFx24
 # stages 20 to 48 loads spread over 100 x 70 um, whose far loads reached 430 ps
@@ -26,37 +27,60 @@ repair_tie_fanout [join $::kit(tie_hi) /]
 repair_tie_fanout [join $::kit(tie_lo) /]
 buffer_ports -inputs -outputs -buffer_cell $::kit(port_buffer)
 
-# reset and initialisation trees
-# rst_n has 553 ps from its pin to every core flop, and its inverse serves 226
-# loads. The inverter stays at the root, so that neither tree is behind the other,
-# and wide branches keep each tree to two levels. Each copy of the initialiser's ready flop serves the write selects of one
-# engine's macros. All of them get balanced trees of their own ahead of repair.
+# distribution trees
+# Wide control nets of the block get balanced trees of their own ahead of repair
+# (the block's distribution_trees). An input port's tree starts at its port
+# buffer, and each inverter on that net gets a tree of its own while staying at
+# the root, so that neither tree is behind the other. A register's tree starts at
+# the named output of every register whose name matches. Wide branches keep each
+# tree to two levels.
 source flow/scripts/distribution.tcl
 set block [ord::get_db_block]
 set leaf_fanout 16
 set branch_fanout 16
 set leaf_buffer BUFx4f_ASAP7_75t_L
 set branch_buffer BUFx12f_ASAP7_75t_L
-set reset_root ""
-foreach pin [[[$block findBTerm rst_n] getNet] getITerms] {
-  if {[$pin isInputSignal]} {
-    set reset_root [[[$pin getInst] findITerm Y] getNet]
-  }
-}
-set inverters {}
-foreach pin [$reset_root getITerms] {
-  set inst [$pin getInst]
-  if {[$pin isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-    distribution_build [[$inst findITerm Y] getNet] reset_inverse_tree $leaf_fanout $branch_fanout \
-      $leaf_buffer $branch_buffer
-    lappend inverters $pin
-  }
-}
-distribution_build $reset_root reset_tree $leaf_fanout $branch_fanout $leaf_buffer $branch_buffer $inverters
-foreach inst [$block getInsts] {
-  if {[regexp {^u_init\.ready_copy\\?\[(\d+)\\?\]} [$inst getName] -> copy]} {
-    distribution_build [[$inst findITerm QN] getNet] ready_copy_tree_$copy $leaf_fanout $branch_fanout \
-      $leaf_buffer $branch_buffer
+foreach tree $::design(distribution_trees) {
+  switch -- [lindex $tree 0] {
+    port {
+      lassign $tree -> port prefix inverse_prefix
+      set root ""
+      foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+          set root [[[$pin getInst] findITerm Y] getNet]
+        }
+      }
+      if {$root eq ""} {
+        utl::error FLW 52 "distribution: port $port has no port buffer"
+      }
+      set inverters {}
+      foreach pin [$root getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+          distribution_build [[$inst findITerm Y] getNet] $inverse_prefix $leaf_fanout $branch_fanout \
+            $leaf_buffer $branch_buffer
+          lappend inverters $pin
+        }
+      }
+      distribution_build $root $prefix $leaf_fanout $branch_fanout $leaf_buffer $branch_buffer $inverters
+    }
+    registers {
+      lassign $tree -> pattern output prefix
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName] -> copy]} {
+          distribution_build [[$inst findITerm $output] getNet] ${prefix}_$copy $leaf_fanout $branch_fanout \
+            $leaf_buffer $branch_buffer
+          incr found
+        }
+      }
+      if {!$found} {
+        utl::error FLW 53 "distribution: no register matches $pattern"
+      }
+    }
+    default {
+      utl::error FLW 54 "distribution: unknown tree kind in $tree"
+    }
   }
 }
 
