@@ -112,9 +112,11 @@ bench:
 # sign-off and ci
 # The command judges the routed block, and the project's own scripts the targets
 # that it does not measure. Every step runs, and any failure fails the target.
+# the sign-off run writes its row in runs/signoff.csv; SIGNOFF_RECORD= leaves it out
+SIGNOFF_RECORD ?= --record
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run $(BLOCK_SIGNOFF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(BLOCK_NAME) || status=1; \
+	$(SIGNOFF) run $(BLOCK_SIGNOFF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(BLOCK_NAME) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
