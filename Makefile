@@ -32,7 +32,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation signoff ci check-floorplan clean FORCE
+.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation stage-margins signoff ci check-floorplan clean FORCE
 
 all: finish
 
@@ -158,3 +158,9 @@ FORCE:
 # global route against extraction, path by path, on the routed block before the eco
 path-correlation: $(PNR_DIR)/5_2_route.spef
 	CORRELATION_DIR=build/correlation/paths $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/path_correlation.tcl
+
+# each stage's estimate against extraction, endpoint by endpoint, on the saved databases of a routed run
+# The target depends on no stage, so that reading a run never rebuilds one. GRT_ODB, ROUTE_ODB,
+# ROUTE_SPEF, GRT_REPORT and MARGINS_DIR select other inputs and another output folder.
+stage-margins:
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit tests/stage_margins.tcl
