@@ -166,8 +166,16 @@ if {$step eq "estimates"} {
 # routed database on its extraction, as the eco stage reads it
 if {$step eq "extracted"} {
   open_session $::env(ROUTE_ODB)
-  if {[netlist_signature] ne [read_file $output_dir/netlist.txt]} {
-    fail "$::env(ROUTE_ODB) and $::env(GRT_ODB) differ in their netlists"
+  set routed_nets [split [netlist_signature] \n]
+  set global_nets [split [read_file $output_dir/netlist.txt] \n]
+  if {$routed_nets ne $global_nets} {
+    set known [dict create]
+    foreach line $global_nets {
+      dict set known $line 1
+    }
+    set differing [llength [lmap line $routed_nets {expr {[dict exists $known $line] ? [continue] : $line}}]]
+    fail "$::env(ROUTE_ODB) and $::env(GRT_ODB) differ in their netlists: $differing of [llength $routed_nets]\
+      signal nets of the routed database are not in the other"
   }
   foreach corner $::kit_corners {
     read_spef -corner $corner [need $::env(ROUTE_SPEF)]
@@ -318,8 +326,9 @@ set lines {}
 lappend lines "Stage estimates against extraction, endpoint by endpoint"
 lappend lines "global-route database $::env(GRT_ODB), routed database $::env(ROUTE_ODB), extraction $::env(ROUTE_SPEF)"
 lappend lines "flow SDC with propagated clocks, scan enable and test mode held at 0"
-lappend lines "setup at ss, hold at ff, slack in ps; difference is estimate minus extraction, positive is optimistic"
-lappend lines "registers include the enables of clock gates; macro inputs are the SRAM pins"
+lappend lines "setup at ss and hold at ff, slack in ps"
+lappend lines "difference is estimate minus extraction, positive when the estimate is optimistic"
+lappend lines "registers include the enables of clock gates, and macro inputs are the SRAM pins"
 lappend lines ""
 lappend lines [format "%-20s %10s %10s %16s %16s" View "Setup WNS" "Hold WNS" "Setup endpoints" "Hold endpoints"]
 foreach view $views {
