@@ -150,7 +150,31 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# detailed route
+# On the routed block the router can stop with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch (route-3: a scan input 47 um from the
+# nearest change, in the third pass). That net loses its wires too and the router
+# runs again, at most three times in all.
 set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(clock_layers) -]
-detailed_route -output_drc build/pnr/5_3_eco_drc.rpt -verbose 1
+write_db build/pnr/5_3_eco_placed.odb
+set attempt 1
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc build/pnr/5_3_eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term]} {
+    utl::error FLW 56 "eco: detailed route stopped: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $term] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr attempt
+  puts "eco: $inst_name/$term has no access point, [$net getName] loses its wires, attempt $attempt"
+}
+unset route_log
 
 write_db build/pnr/5_3_eco.odb
