@@ -80,9 +80,11 @@ module scan_shift_tb;
   integer out_inverted [0:CHAINS-1];
   reg pattern [0:CHAINS*MAX_BITS-1];
   reg observed [0:CHAINS*MAX_BITS-1];
+  reg misplaced [0:CHAINS*MAX_BITS-1];
   integer flop_errors [0:CHAINS-1];
 
   integer pattern_bits;
+  integer shifted;
   integer cycles;
   integer seed;
   integer failures;
@@ -90,14 +92,18 @@ module scan_shift_tb;
 
   `include "chains.svh"
 
-  // flop state once the whole pattern is in
+  // flop state after each shift of the last MARGIN + 1 cycles of the pattern
+  // One snapshot misses two flops swapped in the chain file whenever they hold equal
+  // bits, so every flop is compared after each of those shifts and counted once.
   task check_flop(input integer chain, input integer position, input reg qn, input integer inverted, input string name);
     reg expected;
     begin
-      expected = pattern[chain*MAX_BITS + pattern_bits - 1 - position] ^ inverted[0];
-      if (qn !== ~expected) begin
+      expected = pattern[chain*MAX_BITS + shifted - 1 - position] ^ inverted[0];
+      if (qn !== ~expected && misplaced[chain*MAX_BITS + position] !== 1'b1) begin
+        misplaced[chain*MAX_BITS + position] = 1'b1;
         if (flop_errors[chain] < REPORT_LIMIT) begin
-          $display("     chain %0d position %0d (%0s) holds %b, expected %b", chain, position, name, ~qn, expected);
+          $display("     chain %0d position %0d (%0s) holds %b, expected %b after %0d bits", chain, position, name, ~qn,
+                   expected, shifted);
         end
         flop_errors[chain] = flop_errors[chain] + 1;
       end
@@ -162,7 +168,8 @@ module scan_shift_tb;
         observed[chain*MAX_BITS + cycle] = scan_out[chain];
         scan_in[chain] = cycle < pattern_bits ? pattern[chain*MAX_BITS + cycle] : 1'b0;
       end
-      if (cycle == pattern_bits) begin
+      if (cycle >= longest && cycle <= pattern_bits) begin
+        shifted = cycle;
         check_flops;
       end
     end
