@@ -32,7 +32,8 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation signoff ci check-floorplan clean FORCE
+.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation signoff ci check-floorplan \
+    check-negative clean FORCE
 
 all: finish
 
@@ -149,6 +150,12 @@ check-slvt: $(PNR_DIR)/6_final.odb
 
 check-floorplan: ci-place
 	ODB=$(CI_ODB) $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/check_floorplan.tcl
+
+# each own check on bad inputs derived from the build folder's results, which it must reject
+# It builds no stage, so the databases, views and sign-off reports must be in place.
+check-negative:
+	PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) KIT_DIR=$(KIT_DIR) \
+	    OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/negative.sh
 
 clean:
 	rm -rf build/* build/.[!.]*
