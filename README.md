@@ -43,7 +43,7 @@ The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is
 | `constraints/` | SDC by mode (`bac_func.sdc`, `bac_shift.sdc`) and the flow's own SDC |
 | `flow/` | kit generator, synthesis configuration and the layout stages |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `tests/` | the project's own checks |
+| `tests/` | the project's own checks, and in `tests/cases/` the faults that each of them must reject |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and run records |
 
@@ -58,5 +58,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make signoff` | every stage to GDS, then `signoff run signoff/bac.toml` and the own checks |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`_min`), and a plain SDC for each mode and corner (`doc/integration.rst`) |
 | `make check-views` | the views compared with the database they come from and with sign-off's reports of it |
+| `make check-negative` | each own check run on bad inputs derived from the results in `build/`, each of which it must reject |
 
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
+
+Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge and a plain SDC with 5 ps more setup uncertainty. A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On route-2 with the reports of signoff-2 all 17 cases fail as planted, in about 18 minutes at two threads. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
