@@ -202,13 +202,20 @@ The layer values no longer explain the remaining difference. At sign-off's worst
      - -10.8
      - +11.7
      - 2.5
+   * - route-3
+     - +0.1
+     - -33.3
+     - not run yet
+     - not measured
 
 Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off then timed the block after the ECO (run signoff-2) at +11.7 ps, so the bounded comparison passes at 2.5 ps. It passes because the ECO repaired the 22 ps that extraction showed, not because the global-route estimate became exact, and a block routed without that ECO would stand 25.0 ps from it. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
+
+Route-3 read +0.1 ps at global route and -33.3 ps once extracted, 33.4 ps apart, beyond the bound. Its causes are in `Route-3: the chains on the register selects`_.
 
 Stage margins
 =============
 
-The margin of a stage must cover how much more slack its own timing shows than sign-off will. Both estimates were replayed on the route-1 database with the present generator and compared endpoint by endpoint with sign-off's timing on its SPEF. The table counts the endpoints with less than 100 ps of setup slack or 30 ps of hold slack at sign-off, and gives estimate minus sign-off, so a positive figure is an optimistic estimate.
+The margin of a stage must cover how much more slack its own timing shows than sign-off will. ``tests/stage_margins.tcl`` (``make stage-margins``) replays the placement estimate and the global-route estimate on the global-route database of a run and compares them endpoint by endpoint with the routed block of the same netlist on its extracted parasitics, which are sign-off's within 0.1 ps (section `Global route against sign-off`_). All three views use the flow SDC with ``scan_en`` and ``test_mode`` at 0, setup at SS and hold at FF. The table counts the endpoints with less than 100 ps of setup slack or 30 ps of hold slack after extraction, and gives estimate minus extraction, so a positive figure is an optimistic estimate. Every figure comes from run route-3, before its ECO (worst setup slack: placement estimate +2.85 ps, global route +0.14 ps, extracted -33.29 ps; the 13,680 setup endpoints of the three views match exactly).
 
 .. list-table::
    :header-rows: 1
@@ -219,35 +226,47 @@ The margin of a stage must cover how much more slack its own timing shows than s
      - 95th percentile
      - Largest
    * - Placement estimate, setup, registers and ports
-     - 1,619
-     - +30.9
-     - +83.0
-     - +94.5
+     - 2,358
+     - +13.1
+     - +28.2
+     - +101.1
    * - Placement estimate, setup, macro inputs
-     - 7
-     - +94.1
-     - +106.3
-     - +106.3
+     - 124
+     - +28.2
+     - +87.9
+     - +102.4
    * - Global route, setup, registers and ports
-     - 1,854
-     - +20.5
-     - +46.9
-     - +52.8
+     - 2,358
+     - +7.3
+     - +18.6
+     - +76.8
    * - Global route, setup, macro inputs
-     - 7
-     - +57.2
-     - +78.3
-     - +78.3
-   * - Placement estimate, hold
-     - 2,014
+     - 124
+     - -4.8
+     - +55.1
+     - +61.8
+   * - Placement estimate, hold, registers and ports
+     - 5,567
+     - -0.0
+     - +1.3
+     - +18.4
+   * - Placement estimate, hold, macro inputs
+     - 100
+     - -6.3
+     - +2.3
+     - +6.1
+   * - Global route, hold, registers and ports
+     - 5,567
      - +0.2
-     - +1.4
-     - +7.4
-   * - Global route, hold
-     - 2,022
-     - +0.4
-     - +1.6
-     - +6.0
+     - +1.5
+     - +20.9
+   * - Global route, hold, macro inputs
+     - 100
+     - -4.6
+     - +3.1
+     - +5.9
+
+The largest setup differences of both estimates lie on the chains of `Route-3: the chains on the register selects`_, and the largest hold differences on scan inputs timed with ``scan_en`` at 0, which keep at least 14.8 ps of hold slack after extraction. On route-1 the same comparison, replayed by hand, gave +30.9 ps mean and +94.5 ps largest for the placement estimate and +20.5 ps and +52.8 ps for global route at register setup endpoints.
 
 With the first generator the global-route setup figures for registers were +35.9 mean and +81.4 largest, and the placement estimate's +46.4 and +129.4.
 
@@ -264,17 +283,17 @@ With the first generator the global-route setup figures for registers were +35.9
      - Placement estimate, ideal clocks
      - 30 ps
      - none
-     - The mean optimism of the placement estimate. Its tail is left to global routing, which sees it, and the tree's skew is not known yet. Hold is not repaired before the tree.
+     - Covers the 95th percentile of the placement estimate at register endpoints (28.2 ps on route-3, mean 13.1 ps). Its tail is left to global routing, which sees it, and the tree's skew is not known yet. Hold is not repaired before the tree.
    * - Clock tree
      - Placement estimate, built tree
      - 30 ps
      - 12 ps
-     - The same estimate as at placement. The estimate read at most 7.4 ps too much hold slack, and about 5 ps more is kept because hold inside a block read 4 to 6 ps worse in flat chip-level timing (``signoff help closing``, section asap7).
+     - The same estimate as at placement. Hold read at most 1.3 ps optimistic at the 95th percentile and 18.4 ps at one scan input that keeps 14.8 ps after extraction, and about 5 ps more is kept because hold inside a block read 4 to 6 ps worse in flat chip-level timing (``signoff help closing``, section asap7).
    * - Global route
      - Global-route estimate
      - 50 ps
      - 10 ps
-     - Covers 95% of register endpoints (46.9 ps) and the largest (52.8 ps). The seven SRAM read-address endpoints read 48 to 78 ps optimistic and are left to the repair on extracted parasitics. Hold was at most 6.0 ps optimistic, and 10 ps leaves 4 ps at sign-off for chip-level timing.
+     - Covers every register endpoint of route-1 and, on route-3, the 95th percentile (18.6 ps) but not the chain endpoints (up to 76.8 ps), which are left to the repair on extracted parasitics. The SRAM inputs read up to 61.8 ps optimistic. Hold was at most 1.5 ps optimistic at the 95th percentile and 20.9 ps at one scan input.
    * - Detailed route
      - OpenRCX with the sign-off rules
      - 10 ps
@@ -291,13 +310,11 @@ The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clo
 Measured and estimated
 ======================
 
-Measured on route-1 are the layer R and C of M2 to M7, the via resistances of V1 to V6, the slack of the global-route stage as run, sign-off's slack, and the replayed estimates and their endpoint differences. The replays are not a run with the present generator. The flow repairs differently on the new RC, so the global-route difference of 38.3 ps and the margins above must be measured again on the first routed run built with it.
+Measured on route-1 are the layer R and C of M2 to M7 and the via resistances of V1 to V6. Measured on route-2 are the layer R and C again, global route against extraction and against sign-off, and the path-by-path comparison. Measured on route-3 are global route against extraction, the path-by-path comparison and the endpoint comparison of `Stage margins`_.
 
-Figures at the SRAM inputs (the macro rows above, sign-off's worst endpoint and the 53 ps of that path) rest on the typical-only SRAM views and are estimates. In signoff-1 the macros' clock nets were among the 21 nets without full parasitics, so the SRAM capture clock is also an estimate there. The register rows of the endpoint table touch no macro.
+Figures at the SRAM inputs (the macro rows above, the worst endpoints of route-1 and route-2) rest on the typical-only SRAM views and are estimates. The register rows of the endpoint tables touch no macro.
 
-The margins of detailed route and ECO are estimates. The flow's detailed-route stage has no timing repair yet, and no ECO has run. The chip-level hold allowance and the rerouting figure come from the sign-off tool's notes, not from this block.
-
-The clock-tree stage's own slack was not compared with sign-off, because its netlist differs from the final one. The replay of the placement estimate on the final netlist stands in for it.
+The margins of detailed route and ECO are estimates. The flow's detailed-route stage has no timing repair, and the chip-level hold allowance and the rerouting figure come from the sign-off tool's notes, not from this block.
 
 Running the check
 =================
@@ -433,6 +450,23 @@ The estimate was repeated on ``5_1_grt.odb`` with three uniform corrections. The
 A uniform term can centre the mean but leaves a spread of 50 to 75 ps, because the extra cuts follow the router's jogs on congested M3 and not the global route's length or cuts. None of the three brings every endpoint within 25 ps, and each is fitted to the run that it is judged on. The global-route setup margin of 50 ps covers the mean loss over the 20 pinned paths (35.4 ps) but not the largest (59.8 ps).
 
 The cause is better removed than modelled, and the layout stages now remove it. The chain nets carry 16 to 34 loads each (the last one 4), and the wire to the next buffer of every stage lies in series, so the cuts of nine long M3 nets add up on one path. Routing those nets on M4 to M6, where both views agree, or buffering the select as a tree of two or three levels instead of nine stages in series, would take most of the 37.7 ps out of the path. From commit 2d996bb the flow takes the second way: placement keeps every net to 20 loads and 100 um of wire, and the ready select and the resets get trees of two levels (``flow/scripts/distribution.tcl``). No run had been routed with it when this section was written.
+
+Route-3: the chains on the register selects
+--------------------------------------------
+
+Route-3 was built with the trees and the fanout limit. ``tests/path_correlation.tcl`` on its global-route and routed databases gives +0.14 ps and -33.29 ps, 33.43 ps apart. The ready and reset paths are gone from the 20 worst endpoints. Twelve of them are now bits of ``r_iport_limit``, the port-limit register that ``bac_registers`` loads from a 64-to-1 selection of ``iport_limits`` by ``a_source_port``, and they lose 46.9 to 81.1 ps between the views (``r_xoff``, behind the same kind of chain, 68.6 ps). The select nets of that mux have up to 906 loads once placement has removed synthesis' buffers. Gain buffering, held to 20 loads a stage by the fanout limit, strings them into chains of ``BUFx24`` stages again, five in series on the worst path (``gain10921`` to ``gain10915``), and the chain's wires alone account for 41.0 ps of the 70.4 ps lost at ``r_iport_limit[16]``::
+
+   largest stage changes on extracted 1
+      +12.27 data    wire gain10918/A
+       +8.83 data    wire gain10920/A
+       +7.60 data    cell gain10918/Y
+       +6.53 data    wire gain10917/A
+
+Over the driver-to-load paths of all 21 paths the detailed route has 3.0 times the global route's V2 cuts (1,524 against 506), 5.6 times its V3 cuts and 4.2 times its V4 cuts, while the wire length per layer moves by less than 220 um, the pattern of route-2. The clock trees read 24 to 27 ps shorter at the port after extraction on both sides and cancel. The cause is the same as on route-2 and sits on nets that the trees of commit 2d996bb do not cover: the trees serve the nets that the block names, and the fanout limit alone turns every other wide net into a chain.
+
+A balanced tree for every net over 20 loads was tried once on the scan database of route-3 (242 nets, built in placement ahead of repair with the same leaf and branch settings). Placement closed at +11.9 ps against place-4's +30.8 ps, with 964 more cells, and the clock-tree stage then stopped with a segmentation fault inside ``repair_design`` (``RepairDesign::repairDriver``). It was not taken and no run was routed with it.
+
+The endpoint comparison of `Stage margins`_ gives the same picture for the whole block: global route is 7.3 ps optimistic on average at register setup endpoints, and the largest difference, 76.8 ps at ``r_iport_limit[13]``, lies on these chains.
 
 Not checked
 -----------
