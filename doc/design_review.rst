@@ -137,30 +137,30 @@ The plan of the block was worked through concrete cases before design work, and 
      - Placement's gain buffering drove single ``BUFx24`` stages with 20 to 48 loads spread over about 100 x 70 um. Routed, their far loads reached 430 ps of slew against 320 ps, and the ECO's ``repair_design`` judged them by the placement estimate, not by the extracted parasitics, so 8 pins stayed up to 341 ps at sign-off.
      - High
      - Every repair stage keeps a net to 20 loads (flow constraints) and placement bounds wires to 100 um. The ECO finds the loads over 90% of the limit on the extracted parasitics and puts them behind a buffer of their own before ``repair_design``.
-     - place-4; the routed slew is not measured yet (route-3)
+     - route-3: one pin over the limit after extraction (335 ps) where route-2 had 29, and the ECO split 7 loads of 5 nets; sign-off of its ECO'd block in runs/route-3.rst
    * - C2
      - The initialiser's ready flop reached all 18 macros through nine ``BUFx24`` stages (route-2's worst routed path, -10.8 ps), and ``rst_n`` reached its 976 loads through five gain stages with 44 loads on the last (signoff-2's worst path, +11.7 ps).
      - Medium
      - Six copies of the ready flop, one for each memory engine, and balanced trees for ``rst_n``, its inverse and each copy, built in placement with 16 loads a leaf and 16 branches a level.
-     - bench, mutants, coverage; place-4
+     - bench, mutants, coverage; route-3, where neither path is among the 20 worst extracted endpoints
    * - C3
      - Global route read 25.0 ps more setup slack than the extracted routed block before the ECO, at the requirement's bound, and the bound was met against sign-off only because the ECO repaired the difference.
      - Medium
      - The worst paths were compared stage by stage between the two estimates (correlation record), and the pre-ECO difference of every run is recorded beside the post-ECO one.
-     - tests/path_correlation.tcl on route-2; route-3 not yet extracted
+     - tests/path_correlation.tcl on route-2 and route-3, tests/stage_margins.tcl on route-3. Open: route-3 stands 33.4 ps apart, on chains that gain buffering builds on the register selects (correlation record, section Route-3: the chains on the register selects)
    * - C4
      - The ECO removed every filler and decap and placed them again, so its detailed route began at 2,106 violations and took 1 h 43 min for 35 cells.
      - Medium
-     - Fill is removed only within 3 um and one row of each new or resized cell, and the rest stays locked around the legaliser. The clock-tree stage names its buffers apart from their nets.
-     - not yet run (route-3)
+     - Fill is removed only within 3 um and one row of each new or resized cell, and the rest stays locked around the legaliser. The clock-tree stage names its buffers apart from their nets. Setup repair in the ECO leaves out buffer removal, which stopped it with GRT-0703, and a detailed route that stops with DRT-1231 runs again with the named net's wires removed.
+     - route-3: 757 fill cells replaced around 27 changed cells, but the router still passes over the whole die (20 min a pass) and stopped once with DRT-1231 on an untouched net, so a round takes hours, not minutes. Open
    * - C5
      - The clock-tree stage inserted 2,929 hold buffers, mostly on scan links between neighbours on different clock-tree leaves, whose skew exceeded the 30 ps clock-to-output at FF less the scan input's hold time and the 8 ps uncertainty.
      - Low
      - Once the tree is built, each chain is ordered by clock-tree leaf, with its ends and synchronisers kept, and hold is repaired after.
-     - cts-4; scan shift on the grt-3 netlist
+     - cts-4 (618 hold buffers, 326 um2, against 2,929 and 550 um2); scan shift on the grt-3 netlist
    * - C6
      - The stage margins of the correlation record had to hold with the changes above, so that setup at SS and hold at SS and FF stay positive in both modes.
      - Medium
      - The margins are measured again on the new run and the record brought up to it.
-     - open: not yet measured on a run with these changes
+     - tests/stage_margins.tcl on route-3 (correlation record, section Stage margins); sign-off margins in runs/route-3.rst
 
