@@ -6,11 +6,19 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the routed database of run route-2 after its ECO (west edge on the left, 119.016 x 178.524 um).
 
-**Status: not signed off.** The complete `signoff run signoff/bac.toml` on the routed, ECO'd block of run route-2 (run signoff-2, `runs/signoff-2.rst`) passes every check in both modes but one: 8 pins exceed the 320 ps slew limit, by up to 21 ps, on three nets that placement buffered by gain. Setup is met at SS by 11.7 ps and hold at FF by 6.4 ps on top of the 8 ps uncertainty; routing, DRC, LVS, power, IR drop (0.99%), crossings, equivalence and gate-level simulation pass. The slew miss stands in `signoff/pending` with the one known misstatement of the locked limits. The project's own scripts (floorplan, scan shift on the final netlist, SLVT share, correlation) pass on the same run.
+**Status: not signed off, and release 1.0 not made.** The only complete sign-off run is signoff-2 on the routed, ECO'd block of run route-2 (`runs/signoff-2.rst`): it passes every check in both modes but one, 8 pins over the 320 ps slew limit by up to 21 ps, on three nets that placement buffered by gain. The flow at this commit removes that cause (trees for the wide control nets, a fanout limit of 20, a slew split in the ECO on the extracted parasitics) and has been run to an extracted routed block as route-3 (`runs/route-3.rst`), whose ECO has not been through sign-off. A clean run from an empty build folder at commit ffd59c9 (release-1, `runs/release-1.rst`) gave route-3's databases up to global route and was stopped in detailed routing, so no figure of this README comes from a clean run.
 
 The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"), and the die is unchanged.
 
-The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb. The flow at this commit (reset and ready trees, a fanout limit, scan chains ordered by clock-tree leaf, an ECO that judges slew on the extracted parasitics and keeps the fill) has been run through global route only (run route-3, `runs/route-3.rst`): its routed block, ECO and sign-off have not been recorded, so nothing at this commit is signed off.
+### What is open
+
+- `signoff/pending` holds two rows. `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. `bac:electrical`: the slew miss of signoff-2, kept until a sign-off run shows the slew met.
+- Global route against extraction: route-3 stands 33.4 ps apart before its ECO, beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects").
+- ECO turnaround: the detailed router passes over the whole die in every ECO round (20 minutes a pass) and can stop on an untouched pin (DRT-1231), so a round takes hours.
+- Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
+- Not run at this commit: a clean `make signoff`, the hand-off views of a signed-off block and their comparison, and `make check-negative` on route-3 (it ran on route-2, `runs/negative-1.rst`).
+
+The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb, unless a row names route-3.
 
 ## Targets
 
@@ -30,6 +38,7 @@ The figures below are those of signoff-2, on the RTL of feb49d4 and the flow bef
 | Routing, DRC, LVS | clean | 0 router violations; 0 DRC violations judged; LVS by tracing the GDS to the cells' pins (the kit has no LVS deck), 0 opens and 0 shorts | signoff-2, feb49d4 |
 | Pre-route RC against extraction | within 10%, M2 to M7 | within 6.3% on every layer (M7 -6.3% in capacitance) | signoff-2, doc/correlation.rst |
 | Global-route WNS against sign-off WNS | within 25 ps | +14.2 ps against +11.7 ps, 2.5 ps apart; before the ECO the routed block read -10.8 ps, 25.0 ps from global route | route-2, signoff-2 |
+| Global route against the extracted block before the ECO | within 25 ps | +0.1 ps against -33.3 ps, 33.4 ps apart (missed) | route-3, 2d996bb |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
@@ -63,3 +72,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
 
 Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge and a plain SDC with 5 ps more setup uncertainty. A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On route-2 with the reports of signoff-2 all 17 cases fail as planted, in about 18 minutes at two threads. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
+
+## Release
+
+Release 1.0 has not been made. It needs `make signoff` to give `SIGNOFF PASS` from a clean checkout with an empty `build/`, at the commit whose design and flow it releases. Such a run takes about 6.5 hours on this machine, most of it in detailed routing and the ECO's detailed route. When it exists, `make handoff` builds the views in `build/handoff/` from its final database: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies, and a plain SDC for each mode and corner, and `make check-views` compares them with that database and with sign-off's reports.
