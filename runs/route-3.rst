@@ -43,7 +43,7 @@ Figures are from the stage logs in ``build/pnr`` (``4_place.log``, ``5_cts.log``
 Placement
 =========
 
-Two placements were compared on the same scan database before this one, both with a fanout limit of 20 and a wire bound of 60 um. Without gain buffering, ``repair_design`` strung the engines' write selects as chains of up to 30 ``load_slew`` buffers of three loads each (+21.9 ps, 5,160 buffers). With gain buffering it reached +26.2 ps but added 6,428 buffers (+17% of area), and ``RSZ-0065`` warned that wires under 167 um lengthen delays. A first version of the trees gave +10.4 ps: the reset reached its flops through three levels of six branches, and the inverse of the reset hung below a leaf, so the reset's own logic (an ``OR3``, ``OR3``, ``NOR2`` sequence into the register write enables) had too little time. Widening the branches to 16 and driving the inverter from the tree's root took the reset to two levels and its inverse to one, and placement reached +30.8 ps. A bound of 150 um gave +34.3 ps with 300 fewer cells and was not taken, to keep the margin against routed slew.
+Two placements were compared on the same scan database before this one, both with a fanout limit of 20 and a wire bound of 60 um. Without gain buffering, ``repair_design`` strung the engines' write selects as chains of up to 30 ``load_slew`` buffers of three loads each (+21.9 ps, 5,160 buffers). With gain buffering it reached +26.2 ps but added 6,428 buffers (+17% of area), and ``RSZ-0065`` warned that wires under 167 um lengthen delays. A first version of the trees gave +10.4 ps: the reset reached its flops through three levels of six branches, and the inverse of the reset hung below a leaf, so the reset's own logic (an ``OR3``, ``OR3``, ``NOR2`` sequence into the register write enables) had too little time. Widening the branches to 16 and driving the inverter from the tree's root took the reset to two levels and its inverse to one, and placement reached +30.8 ps. A bound of 150 um gave +34.3 ps with 300 fewer cells and was not taken, to keep the margin against routed slew. After route-3 was extracted, a balanced tree for every other net over 20 loads (242 nets) was tried on the same scan database, against the chains of ``Correlation record: saddleback-bac``, section "Route-3: the chains on the register selects". It placed at +11.9 ps with 964 more cells, and the clock-tree stage then crashed in ``repair_design`` (segmentation fault in ``RepairDesign::repairDriver``), so it was not taken.
 
 The trees (``flow/scripts/distribution.tcl``) split the loads in halves across the longer side of their box until a group has at most 16, put a buffer at each group's centre, and group the buffers the same way. ``rst_n`` has 750 direct loads (2 levels, 68 buffers) and its inverse 226 (1 level, 16 buffers). Each copy of the ready flop serves 38 to 79 loads with one level of 4 to 8 buffers.
 
@@ -83,11 +83,48 @@ Detailed routing at 12 threads went from 876 violations to 0 in 2 h 48 min (``bu
 
 The trees and the fanout limit removed the slew misses of the gain-buffered nets: one pin is left over the limit where route-2 had at least 29. Setup after extraction, read with the flow SDC, is 33.4 ps below global route's func figure (the func figure of the extracted block was not read), more than route-2's 25.0 ps and beyond the requirement's bound of 25 ps, so the class of global route against extraction is not closed by removing the gain chain. The worst extracted paths were not read before the stop.
 
-The ECO stopped at once: ``eco_slew_split`` looked up a slew report line that names a port, not an instance pin (``invalid command name "NULL"``). The script now skips ports and drivers and finds instances through the timer's own objects. Run alone on route-3's extracted database, it put 7 load pins of 5 nets within 10% of the limit behind 5 buffers; the rest of the ECO (repair, legalising, fill and reroute) has not been run with it.
+ECO
+===
+
+The ECO needed four attempts. Each fault was in the flow's scripts or in the tools, not in the block, and each fix is in ``flow/scripts/eco.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Stopped on
+     - Cause and fix
+   * - 1
+     - ``invalid command name "NULL"``
+     - ``eco_slew_split`` looked up a slew line naming a port. It now skips ports and drivers.
+   * - 2
+     - ``GRT-0703`` (no routed segment at a pin) at the first move of ``repair_timing``
+     - The first move was a buffer removal inside the incremental global route. Taking the fill out first did not help. Setup repair now runs with ``-skip_buffer_removal``.
+   * - 3
+     - ``DRT-1231``, ``Pin ahb_hrdata\[27\]$_SDFF_PN0_/SI does not have access point``, 52 minutes into detailed routing, in its third pass
+     - The pin lies 47 um from the nearest change, and its net (``_04903_``) was not touched. ``pin_access`` run beforehand gave that pin an access point, so the fault can't be found ahead of the router. The ECO now writes its legalised database (``5_3_eco_placed.odb``) and, when the router stops with ``DRT-1231``, removes the named net's wires and routes again, at most three times.
+   * - 4
+     - running at the time of this record
+     - The retry removed the wires of ``_04903_`` and started again.
+
+The repair is the same in attempts 3 and 4 (``build/pnr/5_3_eco.log``)::
+
+   eco: routed, extracted
+   worst slack max -33.29
+   worst slack min 7.87
+   eco: 2 loads of _01540_ behind eco_slew_1 at 80.3 97.2 um
+   ...
+   eco: repaired, before rerouting
+   worst slack max 10.00
+   worst slack min 7.87
+   eco: 27 new or resized cells, 757 fill cells taken out around them
+   eco: 68 nets to reroute
+
+Five loads were split off by slew and ``repair_design`` added three buffers on two nets (one slew, one fanout miss). Setup repair resized 23 cells, 17 of them to SLVT, inserted 5 buffers and cloned one, and reached its 10 ps margin. Hold needed nothing.
+
+The detailed router does not route the 68 changed nets alone. Every pass covers the whole die: the first pass of attempt 3 took 20 min 44 s and left 1,877 violations (294 M1 spacing, 551 M2 spacing, 192 M3 shorts), the second 22 min 55 s and left 949, like a route from scratch that starts from a better placement of the wires. The fill window brought the first pass from the 2,106 violations of route-2's ECO to 1,877, which is not the turnaround that class 4 of the closure asked for. The first pass of attempt 4 left 2,809 and the second 1,881.
 
 Not done
 ========
 
-The ECO, the finish stage and sign-off on this run did not run.
-
-The new ECO script was tried once up to its reroute on route-2's routed database, which was built without the fanout limit. It put 52 pins of 8 nets behind 8 buffers as intended, but ``repair_design`` then found 542 nets over the new limit of 20 loads and inserted 1,024 buffers, and ``repair_timing`` stopped with ``GRT-0703`` (no routed segment at a pin) in the incremental global route. That database is not one that the flow now builds, so the trial says nothing final about route-3's ECO, but the ECO has not yet completed with the new scripts.
+The finish stage and sign-off of this run had not run when this record was written, and the slew, hold and setup figures after the ECO are not measured.
