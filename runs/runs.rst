@@ -189,3 +189,25 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 12,557 um2
      - `route-3.rst`
+
+   * - route-3
+     - as place-4
+     - detailed route, extracted (flow SDC)
+     - -33.3
+     - -110.3
+     - +7.9
+     - 0
+     - 0 router violations
+     - 12,557 um2 (as grt-3)
+     - `route-3.rst`
+
+   * - release-1
+     - 7dfd1be, flow of ffd59c9, clean clone and empty build folder
+     - stopped in detailed routing
+     - as grt-3 (identical databases)
+     - 0
+     - +10.7
+     - 0
+     - \-
+     - 12,557 um2
+     - `release-1.rst`
