@@ -137,7 +137,7 @@ The plan of the block was worked through concrete cases before design work, and 
      - Placement's gain buffering drove single ``BUFx24`` stages with 20 to 48 loads spread over about 100 x 70 um. Routed, their far loads reached 430 ps of slew against 320 ps, and the ECO's ``repair_design`` judged them by the placement estimate, not by the extracted parasitics, so 8 pins stayed up to 341 ps at sign-off.
      - High
      - Every repair stage keeps a net to 20 loads (flow constraints) and placement bounds wires to 100 um. The ECO finds the loads over 90% of the limit on the extracted parasitics and puts them behind a buffer of their own before ``repair_design``.
-     - route-3: one pin over the limit after extraction (335 ps) where route-2 had 29, and the ECO split 7 loads of 5 nets; sign-off of its ECO'd block in runs/route-3.rst
+     - route-3 and signoff-3: one pin over the limit after routing (335 ps) where route-2 had 29; after the ECO, 0 pins over in every mode and corner (worst 284.3 ps at SS)
    * - C2
      - The initialiser's ready flop reached all 18 macros through nine ``BUFx24`` stages (route-2's worst routed path, -10.8 ps), and ``rst_n`` reached its 976 loads through five gain stages with 44 loads on the last (signoff-2's worst path, +11.7 ps).
      - Medium

@@ -104,8 +104,8 @@ The ECO needed four attempts. Each fault was in the flow's scripts or in the too
      - ``DRT-1231``, ``Pin ahb_hrdata\[27\]$_SDFF_PN0_/SI does not have access point``, 52 minutes into detailed routing, in its third pass
      - The pin lies 47 um from the nearest change, and its net (``_04903_``) was not touched. ``pin_access`` run beforehand gave that pin an access point, so the fault can't be found ahead of the router. The ECO now writes its legalised database (``5_3_eco_placed.odb``) and, when the router stops with ``DRT-1231``, removes the named net's wires and routes again, at most three times.
    * - 4
-     - running at the time of this record
-     - The retry removed the wires of ``_04903_`` and started again.
+     - completed, with 932 router violations left
+     - The retry removed the wires of ``_04903_`` and routed again. The violation count stood at 932 from the fourth pass to the 64th, when the router gave up (1 h 6 min).
 
 The repair is the same in attempts 3 and 4 (``build/pnr/5_3_eco.log``)::
 
@@ -124,7 +124,14 @@ Five loads were split off by slew and ``repair_design`` added three buffers on t
 
 The detailed router does not route the 68 changed nets alone. Every pass covers the whole die: the first pass of attempt 3 took 20 min 44 s and left 1,877 violations (294 M1 spacing, 551 M2 spacing, 192 M3 shorts), the second 22 min 55 s and left 949, like a route from scratch that starts from a better placement of the wires. The fill window brought the first pass from the 2,106 violations of route-2's ECO to 1,877, which is not the turnaround that class 4 of the closure asked for. The first pass of attempt 4 left 2,809 and the second 1,881.
 
+Result
+======
+
+The router's own check ended at 932 violations (862 metal spacing, 294 of them on M1 between pins and the rails, 34 shorts, 19 end-of-line keep-outs, 9 cut spacings). They touch 466 nets, 180 of them clock nets, and lie mostly between x = 80 and 120 um, where the changes are. They were present from the first pass of attempt 3 and no pass removed them, so they come from what the ECO leaves fixed (the unchanged routing, the rails and the cells), not from the nets it routes. The cause was not found. Sign-off's routing check passes on the same database (``runs/signoff-3.rst``), and the DRC deck was not run.
+
+The finish stage wrote the final database, GDS and picture (``runs/route-3.png``): 110,784 instances with 29,601 decaps, 27,885 fillers and 4,908 taps, 12,559 um2 of cells, and no signal wire on M8 or M9. The partial sign-off run signoff-3 on it meets slew in every mode and corner and misses setup at SS by 22.7 ps on the register select chains.
+
 Not done
 ========
 
-The finish stage and sign-off of this run had not run when this record was written, and the slew, hold and setup figures after the ECO are not measured.
+A second ECO round, the complete sign-off run, the hand-off views of this database and ``make check-negative`` on it were not run.

@@ -211,3 +211,14 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 12,557 um2
      - `release-1.rst`
+
+   * - signoff-3
+     - as route-3, after its ECO
+     - partial sign-off: placement, routing, parasitics, slack, electrical
+     - -22.7 (sign-off, func)
+     - -77.6
+     - +8.1 (sign-off)
+     - \-
+     - 0 (sign-off's rules); 932 of the router's own
+     - 12,559 um2
+     - `signoff-3.rst`

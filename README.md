@@ -2,29 +2,31 @@
 
 saddleback-bac is the shared-buffer admission and occupancy accounting block of one traffic-manager partition of a data-center switch. It admits or drops every packet from the ingress pipeline within five cycles, keeps the occupancy of 512 queues, 512 priority groups with their headroom, 64 ingress and 64 egress ports and the service pools, raises PFC XOFF for each priority group, credits the releases of the queue manager, and gives software its profiles and counts over AHB-Lite. It is built flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 18 SRAM macros.
 
-<img src="runs/route-2.png" width="240" alt="routed block: four macro columns, PFC strip along the north edge">
+<img src="runs/route-3.png" width="240" alt="routed block: four macro columns, PFC strip along the north edge">
 
-The picture is the routed database of run route-2 after its ECO (west edge on the left, 119.016 x 178.524 um).
+The picture is the final database of run route-3 after its ECO (west edge on the left, 119.016 x 178.524 um).
 
-**Status: not signed off, and release 1.0 not made.** The only complete sign-off run is signoff-2 on the routed, ECO'd block of run route-2 (`runs/signoff-2.rst`): it passes every check in both modes but one, 8 pins over the 320 ps slew limit by up to 21 ps, on three nets that placement buffered by gain. The flow at this commit removes that cause (trees for the wide control nets, a fanout limit of 20, a slew split in the ECO on the extracted parasitics) and has been run to an extracted routed block as route-3 (`runs/route-3.rst`), whose ECO has not been through sign-off. A clean run from an empty build folder at commit ffd59c9 (release-1, `runs/release-1.rst`) gave route-3's databases up to global route and was stopped in detailed routing, so no figure of this README comes from a clean run.
+**Status: not signed off, and release 1.0 not made.** The only complete sign-off run is signoff-2 on the routed, ECO'd block of run route-2 (`runs/signoff-2.rst`): it passes every check in both modes but one, 8 pins over the 320 ps slew limit by up to 21 ps, on three nets that placement buffered by gain. The flow at this commit removes that cause (trees for the wide control nets, a fanout limit of 20, a slew split in the ECO on the extracted parasitics) and has been run to GDS with its ECO as route-3 (`runs/route-3.rst`). A partial sign-off run on that database (signoff-3, `runs/signoff-3.rst`) meets slew in every mode and corner, passes routing and hold, and misses setup at SS by 22.7 ps on 8 endpoints, on the register select chains that gain buffering builds; the other checks were not run on it. A clean run from an empty build folder at commit ffd59c9 (release-1, `runs/release-1.rst`) gave route-3's databases up to global route and was stopped in detailed routing, so no figure of this README comes from a clean run.
 
 The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"), and the die is unchanged.
 
 ### What is open
 
-- `signoff/pending` holds two rows. `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. `bac:electrical`: the slew miss of signoff-2, kept until a sign-off run shows the slew met.
+- Setup at SS in `func`: -22.7 ps on route-3 after its ECO (signoff-3). The ECO repaired to its 10 ps margin on an estimate that reads the chain nets it changes 20 to 40 ps optimistic, and a second round was not run.
+- `signoff/pending` holds one row, `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. The slew row of signoff-2 was removed once signoff-3 showed the slew met.
 - Global route against extraction: route-3 stands 33.4 ps apart before its ECO, beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects").
-- ECO turnaround: the detailed router passes over the whole die in every ECO round (20 minutes a pass) and can stop on an untouched pin (DRT-1231), so a round takes hours.
+- ECO turnaround: the detailed router passes over the whole die in every ECO round (20 minutes a pass), can stop on an untouched pin (DRT-1231), and on route-3 ended with 932 violations of its own rules that sign-off's routing check does not see; the DRC deck was not run on that database.
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
-- Not run at this commit: a clean `make signoff`, the hand-off views of a signed-off block and their comparison, and `make check-negative` on route-3 (it ran on route-2, `runs/negative-1.rst`).
+- Not run at this commit: a clean `make signoff`, a complete sign-off run on route-3, the hand-off views of route-3 and their comparison, and `make check-negative` on route-3 (it ran on route-2, `runs/negative-1.rst`).
 
-The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb, unless a row names route-3.
+The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb, unless a row names route-3 or signoff-3.
 
 ## Targets
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS | setup slack +11.7 ps at SS in func, TNS 0 (sign-off) | signoff-2, feb49d4 |
+| Core clock, flow at this commit | 850 MHz at SS | setup slack -22.7 ps at SS in func on 8 endpoints, TNS -77.6 ps (missed); hold +8.1 ps at FF | signoff-3 (partial), 7dfd1be |
 | Counter updates per cycle | 100% | 100.0% | bench workload, feb49d4 |
 | Decision latency | at most 6 cycles | 5 cycles | bench workload, feb49d4 |
 | Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,086 | synth-1, feb49d4 |
@@ -34,7 +36,7 @@ The figures below are those of signoff-2, on the RTL of feb49d4 and the flow bef
 | SLVT share | at most 25% of cells | 1.21% (597 of 49,156 cells) | signoff-2, feb49d4 |
 | Static IR drop | 2.5% per rail | VDD 0.99%, VSS 0.97% at 140.1 mW (macro power an estimate) | signoff-2, feb49d4 |
 | Hold | 8 ps at SS and FF | +6.4 ps of slack at FF and +28.1 ps at SS on top of the 8 ps, both modes (sign-off) | signoff-2, feb49d4 |
-| Slew | Liberty's 320 ps | 341 ps at FF on 8 pins (missed) | signoff-2, feb49d4 |
+| Slew | Liberty's 320 ps | 0 pins over in every mode and corner, worst 284.3 ps at SS | signoff-3 (partial), 7dfd1be and flow of 2d996bb |
 | Routing, DRC, LVS | clean | 0 router violations; 0 DRC violations judged; LVS by tracing the GDS to the cells' pins (the kit has no LVS deck), 0 opens and 0 shorts | signoff-2, feb49d4 |
 | Pre-route RC against extraction | within 10%, M2 to M7 | within 6.3% on every layer (M7 -6.3% in capacitance) | signoff-2, doc/correlation.rst |
 | Global-route WNS against sign-off WNS | within 25 ps | +14.2 ps against +11.7 ps, 2.5 ps apart; before the ECO the routed block read -10.8 ps, 25.0 ps from global route | route-2, signoff-2 |
