@@ -860,7 +860,7 @@ RTL freeze
 
 The RTL is frozen at commit feb49d4. At 52% starting utilisation with the flops counted as scan flops, its netlist gives a core of 116.856 x 176.310 um and a die of 119.016 x 178.524 um (21,247 um2), a 3:2 rectangle with the west edge long. A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it.
 
-One change has been made since the freeze, at commit 7dfd1be. The initialiser's ready flop drove the write selects of all 18 macros across the four macro columns, and placement buffered that net as a chain of nine ``BUFx24`` stages with 16 to 34 loads each. The queue bank read address at its end was the worst routed path of run route-2 (-10.8 ps at SS before the ECO). The initialiser now holds six copies of the ready flop, one for each memory engine (queue, PG, headroom, ingress port, egress port and profiles), and each engine's selects come from its own copy. Every copy takes the same value at the same edge as the ready flop, so the function and the reset timing are unchanged. Synthesis keeps the copies apart (``SYNTH_KEEP_REGISTERS``). The netlist has 6 more flops, and the die is unchanged.
+One change has been made since the freeze, at commit 7dfd1be. The initialiser's ready flop drove the write selects of all 18 macros across the four macro columns, and placement buffered that net as a chain of nine ``BUFx24`` stages with 16 to 34 loads each. The queue bank read address at its end was the worst routed path of run route-2 (-10.8 ps at SS before the ECO). The initialiser now holds six copies of the ready flop, one for each memory engine (queue, PG, headroom, ingress port, egress port and profiles), and each engine's selects come from its own copy. Every copy takes the same value at the same edge as the ready flop, so the function and the reset timing are unchanged. Synthesis keeps the copies apart (``SYNTH_KEEP_REGISTERS``). The netlist has 6 more flops and 65.9 um2 more cell area (5,719.5 um2 counted as scan flops), so the floorplan rule gives a die of 119.340 x 179.010 um (21,363 um2, run route-3) in place of 119.016 x 178.524 um, within the outline goal of the locked limits (21,030 to 21,460 um2).
 
 Limitations
 ===========

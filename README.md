@@ -4,11 +4,11 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 <img src="runs/route-3.png" width="240" alt="routed block: four macro columns, PFC strip along the north edge">
 
-The picture is the final database of run route-3 after its ECO (west edge on the left, 119.016 x 178.524 um).
+The picture is the final database of run route-3 after its ECO (west edge on the left, 119.340 x 179.010 um).
 
 **Status: not signed off, and release 1.0 not made.** The only complete sign-off run is signoff-2 on the routed, ECO'd block of run route-2 (`runs/signoff-2.rst`): it passes every check in both modes but one, 8 pins over the 320 ps slew limit by up to 21 ps, on three nets that placement buffered by gain. The flow at this commit removes that cause (trees for the wide control nets, a fanout limit of 20, a slew split in the ECO on the extracted parasitics) and has been run to GDS with its ECO as route-3 (`runs/route-3.rst`). A partial sign-off run on that database (signoff-3, `runs/signoff-3.rst`) meets slew in every mode and corner, passes routing and hold, and misses setup at SS by 22.7 ps on 8 endpoints, on the register select chains that gain buffering builds; the other checks were not run on it. A clean run from an empty build folder at commit ffd59c9 (release-1, `runs/release-1.rst`) gave route-3's databases up to global route and was stopped in detailed routing, so no figure of this README comes from a clean run.
 
-The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"), and the die is unchanged.
+The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"). Its slightly larger netlist gives a die of 119.340 x 179.010 um (21,363 um2, run route-3), within the outline goal of 21,030 to 21,460 um2.
 
 ### What is open
 
@@ -32,7 +32,7 @@ The figures below are those of signoff-2, on the RTL of feb49d4 and the flow bef
 | Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,086 | synth-1, feb49d4 |
 | Macro area | 5,050 to 5,062 um2 | 5,056.1 um2 | place-2, feb49d4 |
 | Starting utilisation | 52% | 51.98% | place-2, feb49d4 |
-| Outline | 3:2, west edge long | 119.016 x 178.524 um die | place-2, feb49d4 |
+| Outline | 3:2, west edge long; die 21,030 to 21,460 um2 (locked goal) | 119.016 x 178.524 um die (21,247 um2) at feb49d4; 119.340 x 179.010 um (21,363 um2) at 7dfd1be | place-2, feb49d4; route-3, 7dfd1be |
 | SLVT share | at most 25% of cells | 1.21% (597 of 49,156 cells) | signoff-2, feb49d4 |
 | Static IR drop | 2.5% per rail | VDD 0.99%, VSS 0.97% at 140.1 mW (macro power an estimate) | signoff-2, feb49d4 |
 | Hold | 8 ps at SS and FF | +6.4 ps of slack at FF and +28.1 ps at SS on top of the 8 ps, both modes (sign-off) | signoff-2, feb49d4 |
