@@ -160,6 +160,59 @@ Run route-2 is the first routed block whose stages estimated wires with the pres
 
 Every layer is within 10%. The routed mix of M2 to M7 is 24.01 ohm/um and 0.1918 fF/um against the placement estimate's 24.51 and 0.1921. The check failed as a whole on that run, correctly, because no sign-off report of route-2 existed to compare slack with.
 
+Route-3 after its ECO
+---------------------
+
+``tests/check_correlation.tcl`` on the final database of route-3, against the reports of the partial sign-off run signoff-3, misses one layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Signal wire (um)
+     - R difference
+     - C estimate (fF/um)
+     - C extracted
+     - C difference
+   * - M2
+     - 65,151
+     - -0.1%
+     - 0.1769
+     - 0.1872
+     - -5.5%
+   * - M3
+     - 201,887
+     - +0.0%
+     - 0.1848
+     - 0.1876
+     - -1.5%
+   * - M4
+     - 62,926
+     - +0.1%
+     - 0.2061
+     - 0.2307
+     - -10.6% (miss)
+   * - M5
+     - 106,646
+     - +0.0%
+     - 0.2005
+     - 0.2040
+     - -1.7%
+   * - M6
+     - 52,831
+     - +0.1%
+     - 0.1902
+     - 0.1767
+     - +7.6%
+   * - M7
+     - 14,260
+     - +0.0%
+     - 0.2019
+     - 0.1990
+     - +1.4%
+
+M4 carries about as much signal wire as in route-2 (62,926 against 60,008 um), but its fitted extracted capacitance rose from 0.2044 to 0.2307 fF/um, so its wires have close neighbours more often than the track-use probability of 0.4 assumes. Why M4 changed between the two runs was not traced. The routed mix of M2 to M7 is 24.26 ohm/um and 0.1956 fF/um against the placement estimate's 24.51 and 0.1921 (+1.0% and -1.8%), so the estimate of a typical wire stays within 2%. The generator was not changed on the strength of one run. The slack bound passes on this run: global route +0.1 ps against sign-off's -22.7 ps, 22.9 ps apart.
+
 Global route against sign-off
 =============================
 
