@@ -45,3 +45,24 @@ Figures
 =======
 
 ``report.json`` gives die 21,363 um2, core 20,723 um2, cell area 7,360.2 um2 (standard cells, sign-off's count), wire 518,530 um, setup -22.7 ps and hold +8.1 ps.
+
+Own checks on the same database
+===============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``tests/check_floorplan.tcl`` on the scan database
+     - pass
+   * - ``tests/check_slvt.tcl``
+     - pass, 1.75% (847 of 48,372 cells)
+   * - ``tests/scan_shift.sh`` on the final netlist with ``scan_chains_cts.txt``
+     - pass, 9 chains, with the bench of commit fb4efcc
+   * - ``tests/check_correlation.tcl``
+     - fail: M4 capacitance 10.6% below extraction (limit 10%); the slack bound passes, global route +0.1 ps against -22.7 ps
+   * - ``make check-views`` on the hand-off views of this database
+     - pass, 118 comparisons (``doc/integration.rst``, section View comparison)
+
+Running ``make scan-shift-final`` in the route-3 checkout ran synthesis again, because its stamp had changed, and the netlist came out identical, so no layout stage ran again.

@@ -15,6 +15,7 @@ The RTL was frozen at commit feb49d4; the die that 52% starting utilisation give
 - Setup at SS in `func`: -22.7 ps on route-3 after its ECO (signoff-3). The ECO repaired to its 10 ps margin on an estimate that reads the chain nets it changes 20 to 40 ps optimistic, and a second round was not run.
 - `signoff/pending` holds one row, `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. The slew row of signoff-2 was removed once signoff-3 showed the slew met.
 - Global route against extraction: route-3 stands 33.4 ps apart before its ECO, beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects").
+- Pre-route RC: on route-3 the M4 capacitance estimate is 10.6% below extraction, beyond the 10% bound, so `tests/check_correlation.tcl` fails on that run; the cause was not traced.
 - ECO turnaround: the detailed router passes over the whole die in every ECO round (20 minutes a pass), can stop on an untouched pin (DRT-1231), and on route-3 ended with 932 violations of its own rules that sign-off's routing check does not see; the DRC deck was not run on that database.
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
 - Not run at this commit: a clean `make signoff`, a complete sign-off run on route-3, the hand-off views of route-3 and their comparison, and `make check-negative` on route-3 (it ran on route-2, `runs/negative-1.rst`).
@@ -41,6 +42,9 @@ The figures below are those of signoff-2, on the RTL of feb49d4 and the flow bef
 | Pre-route RC against extraction | within 10%, M2 to M7 | within 6.3% on every layer (M7 -6.3% in capacitance) | signoff-2, doc/correlation.rst |
 | Global-route WNS against sign-off WNS | within 25 ps | +14.2 ps against +11.7 ps, 2.5 ps apart; before the ECO the routed block read -10.8 ps, 25.0 ps from global route | route-2, signoff-2 |
 | Global route against the extracted block before the ECO | within 25 ps | +0.1 ps against -33.3 ps, 33.4 ps apart (missed) | route-3, 2d996bb |
+| Global-route WNS against sign-off WNS, flow at this commit | within 25 ps | +0.1 ps against -22.7 ps, 22.9 ps apart | route-3, signoff-3 (partial) |
+| Pre-route RC against extraction, flow at this commit | within 10%, M2 to M7 | M4 capacitance 10.6% below extraction (missed); other layers within 7.6% | route-3, `tests/check_correlation.tcl` |
+| SLVT share, flow at this commit | at most 25% of cells | 1.75% (847 of 48,372 cells) | route-3 |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
