@@ -59,7 +59,7 @@ Own checks on the same database
    * - ``tests/check_slvt.tcl``
      - pass, 1.75% (847 of 48,372 cells)
    * - ``tests/scan_shift.sh`` on the final netlist with ``scan_chains_cts.txt``
-     - pass, 9 chains, with the bench of commit fb4efcc
+     - pass, 9 chains, with the bench of commit fb4efcc and again with the strengthened bench of this commit (every flop compared over the last 101 shifts)
    * - ``tests/check_correlation.tcl``
      - fail: M4 capacitance 10.6% below extraction (limit 10%); the slack bound passes, global route +0.1 ps against -22.7 ps
    * - ``make check-views`` on the hand-off views of this database
