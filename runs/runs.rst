@@ -222,3 +222,36 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0 (sign-off's rules); 932 of the router's own
      - 12,559 um2
      - `signoff-3.rst`
+
+   * - place-5
+     - as place-4, trees for the 20 nets of 140 loads or more
+     - placement
+     - +31.0
+     - 0
+     - -5.9 (no tree)
+     - \-
+     - \-
+     - 12,121 um2
+     - `place-5.rst`
+
+   * - cts-5
+     - as place-5
+     - clock tree, repaired
+     - +1.7
+     - 0
+     - +11.7
+     - \-
+     - \-
+     - 12,438 um2
+     - `place-5.rst`
+
+   * - grt-5
+     - as place-5
+     - global route, repaired
+     - -16.7 (func), -28.7 (flow SDC)
+     - -48.7 (func), -370.7 (flow SDC)
+     - +5.1 (func), +10.2 (flow SDC)
+     - 0
+     - \-
+     - 12,495 um2
+     - `place-5.rst`
