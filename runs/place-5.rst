@@ -154,7 +154,7 @@ A scratch session on ``5_1_grt.odb`` listed every endpoint under 50 ps of setup 
 
 Counting every run of three or more buffers on those paths, not only the longest, adds five more nets of the reset logic (5 to 20 endpoints each) and nothing else. No run of more than two buffer stages on one of the 20 wide nets remains on an endpoint under 50 ps at global route.
 
-The select chains of closure class 3 are therefore gone from the near-critical paths, but global route misses by 16.7 ps in func on the reset paths, where route-3 met it by 0.1 ps. The reset and ready trees are not held through gain buffering, and their nets are still strung into three to eight buffer stages. This placement is not a candidate for routing as it stands.
+The select chains of closure class 3 are therefore gone from the near-critical paths, but global route misses by 16.7 ps in func on the reset paths, where route-3 met it by 0.1 ps. The reset and ready trees are not held through gain buffering, and their nets are still strung into three to eight buffer stages. This placement is not a candidate for routing as it stands, and its change is not part of the flow: the release is built from route-3's placement.
 
 Not run or not checked
 ======================
