@@ -119,6 +119,7 @@ signoff: finish
 	status=0; \
 	$(SIGNOFF) run $(BLOCK_SIGNOFF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(BLOCK_NAME) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
 	$(MAKE) --no-print-directory check-correlation || status=1; \

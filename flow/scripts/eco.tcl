@@ -5,6 +5,8 @@ source $::kit(rc)
 set_dont_use $::kit(dont_use)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_FLOW_SDC)
+source flow/scripts/eco_slew.tcl
+source flow/scripts/eco_route.tcl
 
 # parasitics
 # Every net starts from the extracted SPEF. A net that the repair changes falls back
@@ -40,141 +42,187 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [net_pins $net]
-  }
+
+# worst slack in ps over the corners
+proc worst_slack {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
-# repair
-# The margins are detailed route's in the correlation record. The fill window is
-# wide enough that a resized cell or a new buffer finds free sites beside its spot
-# at the design's 60% utilisation.
-set fill_window_x 3.0
-set fill_window_y 0.3
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-source flow/scripts/eco_slew.tcl
-eco_slew_split 10 BUFx6f_ASAP7_75t_L
-repair_design -slew_margin 10 -cap_margin 10
+# rounds
+# A round repairs to the margins, routes what it changed and extracts the block again.
+# Its changes are timed by the placement estimate until they are routed, which read the
+# chain nets of route-3 up to 33 ps optimistic, so the next round reads them extracted.
+# The block is done when the extracted slack holds the acceptance figures.
 set setup_margin 10
 set hold_margin 6
-unset_dont_use $::kit(setup_cells)
-# Buffer removal is left out: its first move on route-3's database stopped the
-# session with GRT-0703 (no routed segment at a pin) in the incremental global route.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-set_dont_use $::kit(setup_cells)
-unset_dont_use $::kit(hold_cells)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use $::kit(hold_cells)
-report_slack "repaired, before rerouting"
-
-# legalise
-# Only new and resized cells may move, so every other cell is locked around the
-# legaliser. Fill is taken out only in a window around each of them, and put back
-# in the gaps that are left. Removing all of it made the router start again from
-# thousands of spacing faults between the new fill and the routed pins.
+set setup_accept 0.0
+set hold_accept 5.0
+set rounds 3
+set fill_window_x 3.0
+set fill_window_y 0.3
 set fill_masters [concat $::kit(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $::kit(fill_cells)]]
 set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {round($fill_window_x * $dbu)}]
-set reach_y [expr {round($fill_window_y * $dbu)}]
-set windows {}
-set held {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $fill_masters} {
-    continue
-  }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  } else {
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-    incr changed
-  }
-}
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $fill_masters} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_masters} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-puts "eco: $changed new or resized cells, $removed fill cells taken out around them"
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# reroute
-# A net whose pins changed or moved loses its wires, and the router leaves the
-# others as they are.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file build/pnr/5_3_eco_congestion.rpt -verbose
-
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-# detailed route
-# On the routed block the router can stop with DRT-1231, a pin without an access
-# point, on a net that the ECO did not touch (route-3: a scan input 47 um from the
-# nearest change, in the third pass). That net loses its wires too and the router
-# runs again, at most three times in all.
 set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(clock_layers) -]
-write_db build/pnr/5_3_eco_placed.odb
-set attempt 1
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc build/pnr/5_3_eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  set slew_pins [eco_slew_pins 0]
+  if {$round > 1 && $setup >= $setup_accept && $hold >= $hold_accept && [llength $slew_pins] == 0} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term]} {
-    utl::error FLW 56 "eco: detailed route stopped: $message"
+  puts [format "eco: round %d from setup %.2f ps, hold %.2f ps, %d slew violations" $round $setup $hold \
+    [llength $slew_pins]]
+  if {$round > 1} {
+    global_route -start_incremental
   }
-  set net [[[$block findInst $inst_name] findITerm $term] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr attempt
-  puts "eco: $inst_name/$term has no access point, [$net getName] loses its wires, attempt $attempt"
-}
-unset route_log
 
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # repair
+  eco_slew_split 10 BUFx6f_ASAP7_75t_L
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $::kit(setup_cells)
+  # Buffer removal is left out: its first move on route-3's database stopped the
+  # session with GRT-0703 (no routed segment at a pin) in the incremental global route.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  set_dont_use $::kit(setup_cells)
+  unset_dont_use $::kit(hold_cells)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $::kit(hold_cells)
+  report_slack "round $round repaired, before rerouting"
+
+  # legalise
+  # Only new and resized cells may move, so every other cell is locked around the
+  # legaliser. Fill is taken out only in a window around each of them, and put back
+  # in the gaps that are left.
+  set reach_x [expr {round($fill_window_x * $dbu)}]
+  set reach_y [expr {round($fill_window_y * $dbu)}]
+  set windows {}
+  set held_cells {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $fill_masters} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    } else {
+      set box [$inst getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    foreach inst $held_cells {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    puts "eco: round $round changed no cell"
+    break
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    }
+  }
+  puts "eco: $changed new or resized cells, $removed fill cells taken out around them"
+  detailed_placement
+  foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # reroute
+  # A net whose pins changed or moved loses its wires, and the router leaves the
+  # others as they are.
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $net
+    }
+  }
+  puts "eco: [llength $rerouted] nets to reroute"
+  global_route -end_incremental -congestion_report_file build/pnr/5_3_eco_congestion.rpt -verbose
+
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+
+  # detailed route
+  # Every routed net is held while the router runs (flow/scripts/eco_route.tcl).
+  write_db build/pnr/5_3_eco_placed.odb
+  set violations [eco_detailed_route $block build/pnr/5_3_eco_drc.rpt 4 8]
+  if {$violations > 0} {
+    utl::error FLW 55 "eco: round $round left $violations router violations"
+  }
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 57 "eco: [llength $open] nets left unrouted: [lrange $open 0 9]"
+  }
+
+  # extraction
+  # Extraction drops the router's patches, so it runs on a copy in a session of its own.
+  set spef build/pnr/5_3_eco_round$round.spef
+  write_db build/pnr/5_3_eco_round.odb
+  set ::env(EXTRACT_ODB) build/pnr/5_3_eco_round.odb
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/scripts/extract.tcl \
+      >& build/pnr/5_3_eco_extract$round.log} message] || ![file exists $spef]} {
+    utl::error FLW 58 "eco: extraction of round $round failed: $message"
+  }
+  foreach corner $::kit_corners {
+    read_spef -corner $corner $spef
+  }
+  report_slack "round $round routed, extracted"
+}
+
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "eco: ended at setup %.2f ps, hold %.2f ps after %d rounds" $setup $hold [expr {$round - 1}]]
+if {$setup < $setup_accept || $hold < $hold_accept} {
+  puts "eco: the extracted block misses the acceptance figures, which sign-off will show"
+}
 write_db build/pnr/5_3_eco.odb
