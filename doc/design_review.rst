@@ -151,8 +151,8 @@ The plan of the block was worked through concrete cases before design work, and 
    * - C4
      - The ECO removed every filler and decap and placed them again, so its detailed route began at 2,106 violations and took 1 h 43 min for 35 cells.
      - Medium
-     - Fill is removed only within 3 um and one row of each new or resized cell, and the rest stays locked around the legaliser. The clock-tree stage names its buffers apart from their nets. Setup repair in the ECO leaves out buffer removal, which stopped it with GRT-0703, and a detailed route that stops with DRT-1231 runs again with the named net's wires removed.
-     - route-3: 757 fill cells replaced around 27 changed cells, but the router still passes over the whole die (20 min a pass) and stopped once with DRT-1231 on an untouched net, so a round takes hours, not minutes. Open
+     - Fill is removed only within 3 um and one row of each new or resized cell, and the rest stays locked around the legaliser. The clock-tree stage names its buffers apart from their nets. Setup repair in the ECO leaves out buffer removal, which stopped it with GRT-0703. The detailed route holds every routed net, routes only the changed ones, and frees a held net that blocks a changed pin or has no access point (DRT-1231).
+     - route-3: 757 fill cells replaced around 27 changed cells, but the router still passes over the whole die (20 min a pass), stopped once with DRT-1231 on an untouched net, and left 932 violations, 924 of them beside unchanged cells. eco-2: with every routed net held as a fixed special net, the first route of the 68 changed nets took 16 min to 3 violations, but the second route that frees the nets in the way stops with DRT-0218 in the same session. Open
    * - C5
      - The clock-tree stage inserted 2,929 hold buffers, mostly on scan links between neighbours on different clock-tree leaves, whose skew exceeded the 30 ps clock-to-output at FF less the scan input's hold time and the 8 ps uncertainty.
      - Low

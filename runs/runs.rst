@@ -255,3 +255,14 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 12,495 um2
      - `place-5.rst`
+
+   * - eco-2
+     - as route-3, its routed database and repair
+     - ECO, first detailed route of the changed nets; stopped in the second
+     - +10.0 (repair, before routing)
+     - \-
+     - +7.9
+     - \-
+     - 3 router violations after the first route
+     - \-
+     - `eco-2.rst`

@@ -6,19 +6,19 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the final database of run route-3 after its ECO (west edge on the left, 119.340 x 179.010 um).
 
-**Status: not signed off, and release 1.0 not made.** The only complete sign-off run is signoff-2 on the routed, ECO'd block of run route-2 (`runs/signoff-2.rst`): it passes every check in both modes but one, 8 pins over the 320 ps slew limit by up to 21 ps, on three nets that placement buffered by gain. The flow at this commit removes that cause (trees for the wide control nets, a fanout limit of 20, a slew split in the ECO on the extracted parasitics) and has been run to GDS with its ECO as route-3 (`runs/route-3.rst`). A partial sign-off run on that database (signoff-3, `runs/signoff-3.rst`) meets slew in every mode and corner, passes routing and hold, and misses setup at SS by 22.7 ps on 8 endpoints, on the register select chains that gain buffering builds; the other checks were not run on it. A clean run from an empty build folder at commit ffd59c9 (release-1, `runs/release-1.rst`) gave route-3's databases up to global route and was stopped in detailed routing, so no figure of this README comes from a clean run.
+**Status: not signed off, and release 1.0 not made.** The only complete sign-off run is signoff-2 on the routed, ECO'd block of run route-2 (`runs/signoff-2.rst`): it passes every check in both modes but one, 8 pins over the 320 ps slew limit by up to 21 ps, on three nets that placement buffered by gain. The flow removes that cause and was run to GDS with its ECO as route-3 (`runs/route-3.rst`). A partial sign-off run on that database (signoff-3, `runs/signoff-3.rst`) meets slew in every mode and corner, passes routing and hold, and misses setup at SS by 22.7 ps on 8 endpoints; the other checks were not run on it. The ECO stage at this commit is new (run eco-2, `runs/eco-2.rst`): it routes only the nets that a repair changed and repairs again in rounds on extracted parasitics, but it has not yet completed on this block. A clean run from an empty build folder at commit 1efd573 (release-2, `runs/release-2.rst`) repeated route-3 exactly up to global route and was stopped after detailed routing, ahead of the ECO, so no figure of this README comes from a clean run.
 
 The RTL was frozen at commit feb49d4; the die that 52% starting utilisation gives is 119.016 x 178.524 um (21,247 um2). Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"). Its slightly larger netlist gives a die of 119.340 x 179.010 um (21,363 um2, run route-3), within the outline goal of 21,030 to 21,460 um2.
 
 ### What is open
 
-- Setup at SS in `func`: -22.7 ps on route-3 after its ECO (signoff-3). The ECO repaired to its 10 ps margin on an estimate that reads the chain nets it changes 20 to 40 ps optimistic, and a second round was not run.
-- `signoff/pending` holds one row, `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. The slew row of signoff-2 was removed once signoff-3 showed the slew met.
-- Global route against extraction: route-3 stands 33.4 ps apart before its ECO, beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects").
+- Setup at SS in `func`: -22.7 ps on route-3 after its ECO (signoff-3). That ECO repaired to its 10 ps margin on an estimate that reads the chain nets it changes 20 to 40 ps optimistic. The ECO stage at this commit repairs again on the extracted parasitics of each round, but it stops when its first detailed route leaves a violation, because a second route in the same session fails with `DRT-0218` (`runs/eco-2.rst`).
+- ECO turnaround: with every untouched net held, the first route of route-3's 68 changed nets took 16 minutes and left 3 violations, where the whole-die route took 66 minutes and left 932. The held nets' router patches are not copied as fixed shapes, and the DRC deck was not run on any ECO'd database of route-3.
+- `signoff/pending` holds one row, `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000.
+- Global route against extraction before the ECO (closure class 3): route-3 stands 33.4 ps apart, beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). It stays open after three attempts. The third, trees for the 20 nets of 140 loads or more (`runs/place-5.rst`), removed those chains from every endpoint under 50 ps but missed global route by 16.7 ps on the reset paths, and was not routed.
 - Pre-route RC: on route-3 the M4 capacitance estimate is 10.6% below extraction, beyond the 10% bound, so `tests/check_correlation.tcl` fails on that run; the cause was not traced.
-- ECO turnaround: the detailed router passes over the whole die in every ECO round (20 minutes a pass), can stop on an untouched pin (DRT-1231), and on route-3 ended with 932 violations of its own rules that sign-off's routing check does not see; the DRC deck was not run on that database.
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
-- Not run at this commit: a clean `make signoff`, a complete sign-off run on route-3, the hand-off views of route-3 and their comparison, and `make check-negative` on route-3 (it ran on route-2, `runs/negative-1.rst`).
+- Not run at this commit: a clean `make signoff`, a complete sign-off run on route-3, the hand-off views of a signed-off database, and `make check-negative` on route-3 (it ran on route-2, `runs/negative-1.rst`).
 
 The figures below are those of signoff-2, on the RTL of feb49d4 and the flow before commit 2d996bb, unless a row names route-3 or signoff-3.
 
