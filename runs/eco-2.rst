@@ -33,7 +33,7 @@ Held nets
      - 932 violations after 64 passes, 1 h 6 min
      - 3 violations after 9 passes (836, 257, 178, 87, 40, 35, 33, 33, 3), 15 min 54 s, 17.5 GB peak
 
-The three violations left are between the rerouted nets and six held nets whose wires lie over the changed cells' pins. The stage then frees such nets (their wires are removed) and routes again. In the same session that second route stopped at once with ``DRT-0218`` (``Guide is not connected to design``) on three of the freed nets, in three runs of the stage. A separate session that held and released every net and then routed the same freed nets passed the guide check, so the fault appears only after a first detailed route in the session. It is not understood, and the second route was not completed.
+The three violations left are between the rerouted nets and six held nets whose wires lie over the changed cells' pins. The stage then frees such nets (their wires are removed) and routes again. In the same session that second route stopped at once with ``DRT-0218`` (``Guide is not connected to design``) on three of the freed nets, in three runs of the stage. A separate session that held and released every net and then routed the same freed nets passed the guide check, so the fault appears only after a first detailed route in the session. It is not understood, and the second route was not completed. Marking the freed nets for the incremental global route, by moving one pin of each off and back, changed nothing, and clearing their guides as well left them without any (``DRT-0626``, guide loading failed), so the incremental global route does not route such nets again.
 
 Freeing in advance every net with a shape on M1 to M3 within 0.5 um of a changed cell (1,081 nets) was also tried. The router then rerouted those nets and ended its first pass with 2,024 violations, and the run was stopped.
 

@@ -266,3 +266,14 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 3 router violations after the first route
      - \-
      - `eco-2.rst`
+
+   * - release-2
+     - 7dfd1be, flow of 1efd573, clean clone and empty build folder
+     - detailed route, stopped ahead of the ECO
+     - as route-3 (identical databases)
+     - \-
+     - \-
+     - 0
+     - 0 router violations
+     - 12,557 um2
+     - `release-2.rst`
