@@ -129,22 +129,13 @@ proc eco_detailed_route {block drc_file attempts iterations} {
         }
       }
     }
-    # a freed net is marked for the incremental global route by moving one of its pins
-    # off and back, in case its guides no longer reach the pins beside a changed cell
     set freed 0
-    global_route -start_incremental
     foreach net $blocking {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr freed
       }
-      set pin [lindex [$net getITerms] 0]
-      if {$pin ne ""} {
-        $pin disconnect
-        $pin connect $net
-      }
     }
-    global_route -end_incremental
     puts "eco: $freed nets in the way lose their wires"
     if {$freed == 0} {
       return $violations
