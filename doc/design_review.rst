@@ -147,7 +147,7 @@ The plan of the block was worked through concrete cases before design work, and 
      - Global route read 25.0 ps more setup slack than the extracted routed block before the ECO, at the requirement's bound, and the bound was met against sign-off only because the ECO repaired the difference.
      - Medium
      - The worst paths were compared stage by stage between the two estimates (correlation record), and the pre-ECO difference of every run is recorded beside the post-ECO one.
-     - tests/path_correlation.tcl on route-2 and route-3, tests/stage_margins.tcl on route-3. Open after three attempts: route-3's trees for the reset and ready nets left it 33.4 ps apart, on chains that gain buffering builds on the register selects (correlation record, section Route-3: the chains on the register selects). A tree for every net over 20 loads crashed the clock-tree stage. Trees for the 20 nets of 140 loads or more (place-5) took the chains off every endpoint under 50 ps, but global route then missed by 16.7 ps on the reset paths, so it was not routed. The best figure stays route-2's 25.0 ps, and the ECO's rounds on extracted parasitics cover the difference
+     - tests/path_correlation.tcl on route-2 and route-3, tests/stage_margins.tcl on route-3. Open after three attempts: route-3's trees for the reset and ready nets left it 33.4 ps apart, on chains that gain buffering builds on the register selects (correlation record, section Route-3: the chains on the register selects). A tree for every net over 20 loads crashed the clock-tree stage. Trees for the 20 nets of 140 loads or more (place-5) took the chains off every endpoint under 50 ps, but global route then missed by 16.7 ps on the reset paths, so it was not routed. The best figure stays route-2's 25.0 ps. The ECO's rounds on extracted parasitics are meant to cover the difference, and have not yet completed (eco-2)
    * - C4
      - The ECO removed every filler and decap and placed them again, so its detailed route began at 2,106 violations and took 1 h 43 min for 35 cells.
      - Medium
