@@ -1,228 +1,99 @@
-source build/kit/setup.tcl
-read_db build/pnr/5_2_route.odb
-source flow/scripts/names.tcl
-source $::kit(rc)
-set_dont_use $::kit(dont_use)
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_FLOW_SDC)
-source flow/scripts/eco_slew.tcl
-source flow/scripts/eco_route.tcl
-
-# parasitics
-# Every net starts from the extracted SPEF. A net that the repair changes falls back
-# to the placement estimate, which is why the estimate is made first. The global-route
-# estimate can't serve here, because the routed database's guides no longer reach
-# every pin that detailed placement moved (RSZ-0074).
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner $::kit_corners {
-  read_spef -corner $corner build/pnr/5_2_route.spef
-}
-
-set block [ord::get_db_block]
-
-proc report_slack {title} {
-  puts "eco: $title"
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10
-}
-report_slack "routed, extracted"
-report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1
-
-# pins of each signal net, to find the nets that the repair touches
-proc net_pins {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-      [[$pin getMTerm] getName]]
-  }
-  return [lsort $pins]
-}
-
-# worst slack in ps over the corners
-proc worst_slack {side} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-}
-
-# rounds
-# A round repairs to the margins, routes what it changed and extracts the block again.
-# Its changes are timed by the placement estimate until they are routed, which read the
-# chain nets of route-3 up to 33 ps optimistic, so the next round reads them extracted.
-# The block is done when the extracted slack holds the acceptance figures.
-set setup_margin 10
-set hold_margin 6
-set setup_accept 0.0
-set hold_accept 5.0
+# ECO on the routed, extracted block
+# Up to three rounds, each in sessions of its own:
+#   eco_round.tcl      reads the routed database and its SPEF, repairs, places the
+#                      changes and writes them with their nets unrouted
+#   eco_route_run.tcl  one detailed-route attempt with every routed net held; the nets
+#                      of a violation that is left lose their wires, as do local nets
+#                      within 1 um of it, and the next attempt routes them
+#   extract.tcl        extracts the routed copy
+# A second detailed route in one session stops on the guides of the nets that the
+# first attempt freed (DRT-0218, eco-2, three runs), and a database can't be read
+# twice in one session, hence a session for each step. A session past the last round
+# (or one whose block already holds the acceptance figures) only reports.
 set rounds 3
-set fill_window_x 3.0
-set fill_window_y 0.3
-set fill_masters [concat $::kit(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $::kit(fill_cells)]]
-set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(clock_layers) -]
-for {set round 1} {$round <= $rounds} {incr round} {
-  set setup [worst_slack max]
-  set hold [worst_slack min]
-  set slew_pins [eco_slew_pins 0]
-  if {$round > 1 && $setup >= $setup_accept && $hold >= $hold_accept && [llength $slew_pins] == 0} {
+set attempts 6
+set iterations 8
+set reach 1.0
+set span 10.0
+set threads [ord::thread_count]
+set openroad [info nameofexecutable]
+set dir build/pnr
+
+# runs SCRIPT in a session of THREADS threads with the environment ENV, logs to LOG,
+# prints the session's own "eco:" lines and returns the status dict that it writes
+proc eco_session {script log status env} {
+  foreach {name value} $env {
+    set ::env($name) $value
+  }
+  set ::env(ECO_STATUS) $status
+  file delete $status
+  set failed [catch {exec $::openroad -no_init -no_splash -threads $::threads -exit $script >& $log} message]
+  set in [open $log]
+  foreach line [split [read $in] \n] {
+    if {[string match "eco: *" $line] || [string match {\[ERROR*} $line]} {
+      puts "  $line"
+    }
+  }
+  close $in
+  if {$failed || ![file exists $status]} {
+    utl::error FLW 60 "eco: $script failed, see $log: $message"
+  }
+  set in [open $status]
+  set result [string trim [read $in]]
+  close $in
+  if {[catch {dict size $result}]} {
+    utl::error FLW 61 "eco: $status can't be read: $result"
+  }
+  return $result
+}
+
+set db $dir/5_2_route.odb
+set spef $dir/5_2_route.spef
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  puts "eco: round $round on $db"
+  set placed $dir/5_3_eco_placed$round.odb
+  set result [eco_session flow/scripts/eco_round.tcl $dir/5_3_eco_round$round.log $dir/5_3_eco_round$round.status \
+    [list ECO_DB $db ECO_SPEF $spef ECO_ROUND $round ECO_ROUNDS $rounds ECO_PLACED $placed]]
+  set state [dict get $result state]
+  if {$state ne "changed"} {
     break
   }
-  puts [format "eco: round %d from setup %.2f ps, hold %.2f ps, %d slew violations" $round $setup $hold \
-    [llength $slew_pins]]
-  if {$round > 1} {
-    global_route -start_incremental
+
+  set route_in $placed
+  set previous ""
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    puts "eco: round $round, route attempt $attempt"
+    set routed $dir/5_3_eco_route$round.$attempt.odb
+    set route [eco_session flow/scripts/eco_route_run.tcl $dir/5_3_eco_route$round.$attempt.log \
+      $dir/5_3_eco_route$round.$attempt.status \
+      [list ECO_ROUTE_IN $route_in ECO_ROUTE_OUT $routed ECO_ROUTE_DRC $dir/5_3_eco_drc$round.$attempt.rpt \
+        ECO_ROUTE_ITER $iterations ECO_ROUTE_PREV $previous ECO_ROUTE_REACH $reach ECO_ROUTE_SPAN $span]]
+    set route_in $routed
+    set previous [expr {[file exists $dir/5_3_eco_drc$round.$attempt.rpt] ? "$dir/5_3_eco_drc$round.$attempt.rpt" : ""}]
+    if {[dict get $route violations] == 0 || [dict get $route freed] == 0} {
+      break
+    }
+  }
+  if {[dict get $route violations] != 0} {
+    utl::error FLW 55 "eco: round $round left [dict get $route violations] router violations after $attempt attempts"
+  }
+  if {[dict get $route open] != 0} {
+    utl::error FLW 57 "eco: round $round left [dict get $route open] nets unrouted"
   }
 
-  set before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set before [$net getName] [net_pins $net]
-    }
-  }
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # repair
-  eco_slew_split 10 BUFx6f_ASAP7_75t_L
-  repair_design -slew_margin 10 -cap_margin 10
-  unset_dont_use $::kit(setup_cells)
-  # Buffer removal is left out: its first move on route-3's database stopped the
-  # session with GRT-0703 (no routed segment at a pin) in the incremental global route.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-  set_dont_use $::kit(setup_cells)
-  unset_dont_use $::kit(hold_cells)
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  set_dont_use $::kit(hold_cells)
-  report_slack "round $round repaired, before rerouting"
-
-  # legalise
-  # Only new and resized cells may move, so every other cell is locked around the
-  # legaliser. Fill is taken out only in a window around each of them, and put back
-  # in the gaps that are left.
-  set reach_x [expr {round($fill_window_x * $dbu)}]
-  set reach_y [expr {round($fill_window_y * $dbu)}]
-  set windows {}
-  set held_cells {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $fill_masters} {
-      continue
-    }
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held_cells $inst
-    } else {
-      set box [$inst getBBox]
-      lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-      incr changed
-    }
-  }
-  if {$changed == 0} {
-    foreach inst $held_cells {
-      $inst setPlacementStatus PLACED
-    }
-    global_route -end_incremental
-    puts "eco: round $round changed no cell"
-    break
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $fill_masters} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_masters} {
-      $inst setPlacementStatus LOCKED
-      lappend held_cells $inst
-    }
-  }
-  puts "eco: $changed new or resized cells, $removed fill cells taken out around them"
-  detailed_placement
-  foreach inst $held_cells {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # reroute
-  # A net whose pins changed or moved loses its wires, and the router leaves the
-  # others as they are.
-  set rerouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend rerouted $net
-    }
-  }
-  puts "eco: [llength $rerouted] nets to reroute"
-  global_route -end_incremental -congestion_report_file build/pnr/5_3_eco_congestion.rpt -verbose
-
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
-
-  # detailed route
-  # Every routed net is held while the router runs (flow/scripts/eco_route.tcl).
-  write_db build/pnr/5_3_eco_placed.odb
-  set violations [eco_detailed_route $block build/pnr/5_3_eco_drc.rpt 4 8]
-  if {$violations > 0} {
-    utl::error FLW 55 "eco: round $round left $violations router violations"
-  }
-  set open {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open [$net getName]
-    }
-  }
-  if {[llength $open]} {
-    utl::error FLW 57 "eco: [llength $open] nets left unrouted: [lrange $open 0 9]"
-  }
-
-  # extraction
-  # Extraction drops the router's patches, so it runs on a copy in a session of its own.
-  set spef build/pnr/5_3_eco_round$round.spef
-  write_db build/pnr/5_3_eco_round.odb
-  set ::env(EXTRACT_ODB) build/pnr/5_3_eco_round.odb
-  set ::env(EXTRACT_SPEF) $spef
-  file delete $spef
-  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/scripts/extract.tcl \
-      >& build/pnr/5_3_eco_extract$round.log} message] || ![file exists $spef]} {
+  # Extraction drops the router's patches, so it runs in a session that writes no database.
+  set round_spef $dir/5_3_eco_round$round.spef
+  set ::env(EXTRACT_ODB) $routed
+  set ::env(EXTRACT_SPEF) $round_spef
+  file delete $round_spef
+  if {[catch {exec $openroad -no_init -no_splash -threads $threads -exit flow/scripts/extract.tcl \
+      >& $dir/5_3_eco_extract$round.log} message] || ![file exists $round_spef]} {
     utl::error FLW 58 "eco: extraction of round $round failed: $message"
   }
-  foreach corner $::kit_corners {
-    read_spef -corner $corner $spef
-  }
-  report_slack "round $round routed, extracted"
+  set db $routed
+  set spef $round_spef
 }
 
-report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1
-set setup [worst_slack max]
-set hold [worst_slack min]
-puts [format "eco: ended at setup %.2f ps, hold %.2f ps after %d rounds" $setup $hold [expr {$round - 1}]]
-if {$setup < $setup_accept || $hold < $hold_accept} {
-  puts "eco: the extracted block misses the acceptance figures, which sign-off will show"
-}
-write_db build/pnr/5_3_eco.odb
+puts [format "eco: %s after %d rounds, setup %.2f ps, hold %.2f ps, %d slew violations on the extracted block" \
+  $state [expr {$round - 1}] [dict get $result setup] [dict get $result hold] [dict get $result slew]]
+file copy -force $db $dir/5_3_eco.odb

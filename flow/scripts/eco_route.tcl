@@ -5,8 +5,14 @@
 # net while the router runs, with its wires copied as special wires, so that the
 # router sees them as fixed shapes and routes only the nets without wires.
 
-proc eco_hold_nets {block} {
+# A local net (its wires within SPAN database units both ways) with a wire inside one
+# of WINDOWS (boxes in database units around the violations of the attempt before)
+# is not held but loses its wires, so that the router has room there. Long nets stay
+# held: freeing all 345 nets within 1 um of three violations gave 5,861 violations
+# in the router's first pass (eco-3).
+proc eco_hold_nets {block {windows {}} {span 0}} {
   set ::eco_patches 0
+  set ::eco_window_freed 0
   set ::eco_guides [dict create]
   set ::eco_wires [dict create]
   set ::eco_pins [dict create]
@@ -20,23 +26,55 @@ proc eco_hold_nets {block} {
       continue
     }
     set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
 
     # segments and vias
+    set shapes {}
+    set in_window 0
+    set x0 {}
     $itr begin $wire
     while {[$itr getNextPath $path]} {
       while {[$itr getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$x0 eq {}} {
+          lassign $box x0 y0 x1 y1
+        } else {
+          set x0 [expr {min($x0, [lindex $box 0])}]
+          set y0 [expr {min($y0, [lindex $box 1])}]
+          set x1 [expr {max($x1, [lindex $box 2])}]
+          set y1 [expr {max($y1, [lindex $box 3])}]
+        }
+        foreach window $windows {
+          lassign $window wx0 wy0 wx1 wy1
+          if {[lindex $box 2] >= $wx0 && [lindex $box 0] <= $wx1 && [lindex $box 3] >= $wy0 && [lindex $box 1] <= $wy1} {
+            set in_window 1
+            break
+          }
+        }
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
+          lappend shapes [concat via $via [$shape getViaXY]]
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          lappend shapes [concat rect [$shape getTechLayer] $box]
         }
+      }
+    }
+    if {$in_window && $x1 - $x0 <= $span && $y1 - $y0 <= $span} {
+      odb::dbWire_destroy $wire
+      incr ::eco_window_freed
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $item kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       }
     }
 
@@ -90,46 +128,67 @@ proc eco_release_nets {held} {
   }
 }
 
-# detailed route with every routed net held
+# one detailed-route attempt with every routed net held
 # A held net whose wires block a changed pin shows up in the router's violations. It
-# loses its wires and the router runs again, as does a net whose pin the router
-# finds no access point for (DRT-1231, route-3: a scan input 47 um from any change).
-proc eco_detailed_route {block drc_file attempts iterations} {
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set held [eco_hold_nets $block]
-    puts "eco: route attempt $attempt, [llength $held] routed nets held"
-    file delete $drc_file
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    eco_release_nets $held
+# loses its wires, as does a net whose pin the router finds no access point for
+# (DRT-1231, route-3: a scan input 47 um from any change), and the next attempt routes
+# it in a session of its own: a second detailed route in the same session stops on
+# the guides of the freed nets (DRT-0218, eco-2, three runs).
+# Returns the number of violations and the number of nets freed.
 
-    set blocking {}
-    if {$failed} {
-      if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term]} {
-        utl::error FLW 56 "eco: detailed route stopped: $message"
-      }
-      lappend blocking [[[$block findInst $inst_name] findITerm $term] getNet]
-    } else {
-      if {![file exists $drc_file]} {
-        utl::error FLW 59 "eco: the router wrote no violation report"
-      }
-      set in [open $drc_file]
-      set report [read $in]
-      close $in
-      set violations [regexp -all {violation type:} $report]
-      puts "eco: route attempt $attempt ended with $violations violations"
-      if {$violations == 0} {
-        return 0
-      }
-      foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $blocking} {
-          lappend blocking $net
-        }
+# the violations' boxes in a router report, each widened by REACH um, in database units
+proc eco_violation_windows {block drc_file reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set in [open $drc_file]
+  set report [read $in]
+  close $in
+  set windows {}
+  set number {(-?[0-9.]+)}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $report] {
+    lappend windows [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+      [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+  }
+  if {[llength $windows] != [regexp -all {violation type:} $report]} {
+    utl::error FLW 62 "eco: [llength $windows] boxes read for [regexp -all {violation type:} $report] violations in $drc_file"
+  }
+  return $windows
+}
+proc eco_route_attempt {block drc_file iterations {windows {}} {span 0}} {
+  set held [eco_hold_nets $block $windows $span]
+  puts "eco: [llength $held] routed nets held, $::eco_patches patches of theirs not copied, $::eco_window_freed local nets near the last violations freed"
+  file delete $drc_file
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  eco_release_nets $held
+
+  set blocking {}
+  set violations 0
+  if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term]} {
+      utl::error FLW 56 "eco: detailed route stopped: $message"
+    }
+    puts "eco: no access point for $inst_name/$term"
+    lappend blocking [[[$block findInst $inst_name] findITerm $term] getNet]
+    set violations -1
+  } else {
+    if {![file exists $drc_file]} {
+      utl::error FLW 59 "eco: the router wrote no violation report"
+    }
+    set in [open $drc_file]
+    set report [read $in]
+    close $in
+    set violations [regexp -all {violation type:} $report]
+    puts "eco: detailed route ended with $violations violations"
+    foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $blocking} {
+        lappend blocking $net
       }
     }
-    set freed 0
+  }
+  set freed 0
+  if {$violations != 0} {
     foreach net $blocking {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -137,9 +196,6 @@ proc eco_detailed_route {block drc_file attempts iterations} {
       }
     }
     puts "eco: $freed nets in the way lose their wires"
-    if {$freed == 0} {
-      return $violations
-    }
   }
-  return $violations
+  return [list $violations $freed]
 }
