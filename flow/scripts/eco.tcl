@@ -2,9 +2,9 @@
 # Up to three rounds, each in sessions of its own:
 #   eco_round.tcl      reads the routed database and its SPEF, repairs, places the
 #                      changes and writes them with their nets unrouted
-#   eco_route_run.tcl  one detailed-route attempt with every routed net held; the nets
-#                      of a violation that is left lose their wires, as do local nets
-#                      within 1 um of it, and the next attempt routes them
+#   eco_route_run.tcl  one detailed-route attempt with every routed net held; nets
+#                      within 1 um of a violation that is left are not held in the
+#                      next attempt, so that the router may move them
 #   extract.tcl        extracts the routed copy
 # A second detailed route in one session stops on the guides of the nets that the
 # first attempt freed (DRT-0218, eco-2, three runs), and a database can't be read
@@ -14,7 +14,6 @@ set rounds 3
 set attempts 6
 set iterations 8
 set reach 1.0
-set span 10.0
 set threads [ord::thread_count]
 set openroad [info nameofexecutable]
 set dir build/pnr
@@ -67,10 +66,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set route [eco_session flow/scripts/eco_route_run.tcl $dir/5_3_eco_route$round.$attempt.log \
       $dir/5_3_eco_route$round.$attempt.status \
       [list ECO_ROUTE_IN $route_in ECO_ROUTE_OUT $routed ECO_ROUTE_DRC $dir/5_3_eco_drc$round.$attempt.rpt \
-        ECO_ROUTE_ITER $iterations ECO_ROUTE_PREV $previous ECO_ROUTE_REACH $reach ECO_ROUTE_SPAN $span]]
+        ECO_ROUTE_ITER $iterations ECO_ROUTE_PREV $previous ECO_ROUTE_REACH $reach]]
     set route_in $routed
     set previous [expr {[file exists $dir/5_3_eco_drc$round.$attempt.rpt] ? "$dir/5_3_eco_drc$round.$attempt.rpt" : ""}]
-    if {[dict get $route violations] == 0 || [dict get $route freed] == 0} {
+    if {[dict get $route violations] == 0} {
       break
     }
   }

@@ -5,14 +5,14 @@
 # net while the router runs, with its wires copied as special wires, so that the
 # router sees them as fixed shapes and routes only the nets without wires.
 
-# A local net (its wires within SPAN database units both ways) with a wire inside one
-# of WINDOWS (boxes in database units around the violations of the attempt before)
-# is not held but loses its wires, so that the router has room there. Long nets stay
-# held: freeing all 345 nets within 1 um of three violations gave 5,861 violations
-# in the router's first pass (eco-3).
-proc eco_hold_nets {block {windows {}} {span 0}} {
+# A net with a wire inside one of WINDOWS (boxes in database units around the
+# violations of the attempt before) is not held, so that the router may rip it up
+# and route it again there. Freeing such nets instead (their wires removed) made the
+# router's first pass worse: 5,861 violations for all 345 nets within 1 um of three
+# violations, and 656 to 446 over six passes for the 110 local ones (eco-3).
+proc eco_hold_nets {block {windows {}}} {
   set ::eco_patches 0
-  set ::eco_window_freed 0
+  set ::eco_window_free 0
   set ::eco_guides [dict create]
   set ::eco_wires [dict create]
   set ::eco_pins [dict create]
@@ -30,20 +30,11 @@ proc eco_hold_nets {block {windows {}} {span 0}} {
     # segments and vias
     set shapes {}
     set in_window 0
-    set x0 {}
     $itr begin $wire
     while {[$itr getNextPath $path]} {
       while {[$itr getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {$x0 eq {}} {
-          lassign $box x0 y0 x1 y1
-        } else {
-          set x0 [expr {min($x0, [lindex $box 0])}]
-          set y0 [expr {min($y0, [lindex $box 1])}]
-          set x1 [expr {max($x1, [lindex $box 2])}]
-          set y1 [expr {max($y1, [lindex $box 3])}]
-        }
         foreach window $windows {
           lassign $window wx0 wy0 wx1 wy1
           if {[lindex $box 2] >= $wx0 && [lindex $box 0] <= $wx1 && [lindex $box 3] >= $wy0 && [lindex $box 1] <= $wy1} {
@@ -62,9 +53,8 @@ proc eco_hold_nets {block {windows {}} {span 0}} {
         }
       }
     }
-    if {$in_window && $x1 - $x0 <= $span && $y1 - $y0 <= $span} {
-      odb::dbWire_destroy $wire
-      incr ::eco_window_freed
+    if {$in_window} {
+      incr ::eco_window_free
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -128,14 +118,6 @@ proc eco_release_nets {held} {
   }
 }
 
-# one detailed-route attempt with every routed net held
-# A held net whose wires block a changed pin shows up in the router's violations. It
-# loses its wires, as does a net whose pin the router finds no access point for
-# (DRT-1231, route-3: a scan input 47 um from any change), and the next attempt routes
-# it in a session of its own: a second detailed route in the same session stops on
-# the guides of the freed nets (DRT-0218, eco-2, three runs).
-# Returns the number of violations and the number of nets freed.
-
 # the violations' boxes in a router report, each widened by REACH um, in database units
 proc eco_violation_windows {block drc_file reach} {
   set dbu [$block getDbUnitsPerMicron]
@@ -153,49 +135,42 @@ proc eco_violation_windows {block drc_file reach} {
   }
   return $windows
 }
-proc eco_route_attempt {block drc_file iterations {windows {}} {span 0}} {
-  set held [eco_hold_nets $block $windows $span]
-  puts "eco: [llength $held] routed nets held, $::eco_patches patches of theirs not copied, $::eco_window_freed local nets near the last violations freed"
+
+# one detailed-route attempt with every routed net held
+# Nets near the violations that an attempt leaves are not held in the next one
+# (eco_hold_nets), which runs in a session of its own: a second detailed route in the
+# same session stopped on the guides of nets whose wires had been removed (DRT-0218,
+# eco-2, three runs). A net whose pin the router finds no access point for loses its
+# wires (DRT-1231, route-3: a scan input 47 um from any change).
+# Returns the number of violations, -1 where the router stopped on DRT-1231.
+proc eco_route_attempt {block drc_file iterations {windows {}}} {
+  set held [eco_hold_nets $block $windows]
+  puts "eco: [llength $held] routed nets held, $::eco_patches patches of theirs not copied, $::eco_window_free nets near the last violations left free to move"
   file delete $drc_file
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]
   set route_log [utl::teeStringEnd]
   eco_release_nets $held
 
-  set blocking {}
-  set violations 0
   if {$failed} {
     if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term]} {
       utl::error FLW 56 "eco: detailed route stopped: $message"
     }
-    puts "eco: no access point for $inst_name/$term"
-    lappend blocking [[[$block findInst $inst_name] findITerm $term] getNet]
-    set violations -1
-  } else {
-    if {![file exists $drc_file]} {
-      utl::error FLW 59 "eco: the router wrote no violation report"
+    set net [[[$block findInst $inst_name] findITerm $term] getNet]
+    puts "eco: no access point for $inst_name/$term, [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set in [open $drc_file]
-    set report [read $in]
-    close $in
-    set violations [regexp -all {violation type:} $report]
-    puts "eco: detailed route ended with $violations violations"
-    foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $blocking} {
-        lappend blocking $net
-      }
-    }
+    file delete $drc_file
+    return -1
   }
-  set freed 0
-  if {$violations != 0} {
-    foreach net $blocking {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-    puts "eco: $freed nets in the way lose their wires"
+  if {![file exists $drc_file]} {
+    utl::error FLW 59 "eco: the router wrote no violation report"
   }
-  return [list $violations $freed]
+  set in [open $drc_file]
+  set report [read $in]
+  close $in
+  set violations [regexp -all {violation type:} $report]
+  puts "eco: detailed route ended with $violations violations"
+  return $violations
 }

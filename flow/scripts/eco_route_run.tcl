@@ -4,8 +4,7 @@
 # ECO_ROUTE_DRC    the router's violation report
 # ECO_ROUTE_ITER   the router's last iteration
 # ECO_ROUTE_PREV   violation report of the attempt before, if any
-# ECO_ROUTE_REACH  um around each of its violations in which local nets are freed
-# ECO_ROUTE_SPAN   um that a local net's wires span at most, both ways
+# ECO_ROUTE_REACH  um around each of its violations in which nets are not held
 # ECO_STATUS       file that gets the result as a Tcl dict
 source build/kit/setup.tcl
 read_db $::env(ECO_ROUTE_IN)
@@ -17,8 +16,7 @@ set windows {}
 if {[info exists ::env(ECO_ROUTE_PREV)] && $::env(ECO_ROUTE_PREV) ne ""} {
   set windows [eco_violation_windows $block $::env(ECO_ROUTE_PREV) $::env(ECO_ROUTE_REACH)]
 }
-lassign [eco_route_attempt $block $::env(ECO_ROUTE_DRC) $::env(ECO_ROUTE_ITER) $windows \
-  [expr {round($::env(ECO_ROUTE_SPAN) * [$block getDbUnitsPerMicron])}]] violations freed
+set violations [eco_route_attempt $block $::env(ECO_ROUTE_DRC) $::env(ECO_ROUTE_ITER) $windows]
 
 # nets of more than one pin left without wires
 set open 0
@@ -31,5 +29,5 @@ foreach net [$block getNets] {
 puts "eco: $open nets without wires after the attempt"
 write_db $::env(ECO_ROUTE_OUT)
 set out [open $::env(ECO_STATUS) w]
-puts $out [list violations $violations freed $freed open $open]
+puts $out [list violations $violations open $open]
 close $out
