@@ -3,8 +3,8 @@
 #   eco_round.tcl      reads the routed database and its SPEF, repairs, places the
 #                      changes and writes them with their nets unrouted
 #   eco_route_run.tcl  one detailed-route attempt with every routed net held; nets
-#                      within 1 um of a violation that is left are not held in the
-#                      next attempt, so that the router may move them
+#                      with a wire across a violation of an earlier attempt are not
+#                      held, so that the router may move them
 #   extract.tcl        extracts the routed copy
 # A second detailed route in one session stops on the guides of the nets that the
 # first attempt freed (DRT-0218, eco-2, three runs), and a database can't be read
@@ -13,7 +13,7 @@
 set rounds 3
 set attempts 6
 set iterations 8
-set reach 1.0
+set reach 0.0
 set threads [ord::thread_count]
 set openroad [info nameofexecutable]
 set dir build/pnr
@@ -59,7 +59,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
 
   set route_in $placed
-  set previous ""
+  set previous {}
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     puts "eco: round $round, route attempt $attempt"
     set routed $dir/5_3_eco_route$round.$attempt.odb
@@ -68,7 +68,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
       [list ECO_ROUTE_IN $route_in ECO_ROUTE_OUT $routed ECO_ROUTE_DRC $dir/5_3_eco_drc$round.$attempt.rpt \
         ECO_ROUTE_ITER $iterations ECO_ROUTE_PREV $previous ECO_ROUTE_REACH $reach]]
     set route_in $routed
-    set previous [expr {[file exists $dir/5_3_eco_drc$round.$attempt.rpt] ? "$dir/5_3_eco_drc$round.$attempt.rpt" : ""}]
+    if {[file exists $dir/5_3_eco_drc$round.$attempt.rpt]} {
+      lappend previous $dir/5_3_eco_drc$round.$attempt.rpt
+    }
     if {[dict get $route violations] == 0} {
       break
     }

@@ -5,11 +5,12 @@
 # net while the router runs, with its wires copied as special wires, so that the
 # router sees them as fixed shapes and routes only the nets without wires.
 
-# A net with a wire inside one of WINDOWS (boxes in database units around the
-# violations of the attempt before) is not held, so that the router may rip it up
-# and route it again there. Freeing such nets instead (their wires removed) made the
-# router's first pass worse: 5,861 violations for all 345 nets within 1 um of three
-# violations, and 656 to 446 over six passes for the 110 local ones (eco-3).
+# A net with a wire inside one of WINDOWS (the boxes of the violations that earlier
+# attempts left, in database units) is not held, so that the router may rip it up
+# and route it again there. Wider windows made the router's passes worse: 31 nets
+# across three violations went from 115 violations to 1 in nine passes, 156 nets
+# within 0.3 um stood at 327 after three, and freeing (wires removed) all 345 nets
+# within 1 um gave 5,861 in the first pass (eco-3).
 proc eco_hold_nets {block {windows {}}} {
   set ::eco_patches 0
   set ::eco_window_free 0
@@ -137,7 +138,7 @@ proc eco_violation_windows {block drc_file reach} {
 }
 
 # one detailed-route attempt with every routed net held
-# Nets near the violations that an attempt leaves are not held in the next one
+# Nets across the violations that an attempt leaves are not held in the next ones
 # (eco_hold_nets), which runs in a session of its own: a second detailed route in the
 # same session stopped on the guides of nets whose wires had been removed (DRT-0218,
 # eco-2, three runs). A net whose pin the router finds no access point for loses its

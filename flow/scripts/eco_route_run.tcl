@@ -3,8 +3,8 @@
 # ECO_ROUTE_OUT    database written after the attempt
 # ECO_ROUTE_DRC    the router's violation report
 # ECO_ROUTE_ITER   the router's last iteration
-# ECO_ROUTE_PREV   violation report of the attempt before, if any
-# ECO_ROUTE_REACH  um around each of its violations in which nets are not held
+# ECO_ROUTE_PREV   violation reports of the attempts before, if any
+# ECO_ROUTE_REACH  um around each of their violations in which nets are not held
 # ECO_STATUS       file that gets the result as a Tcl dict
 source build/kit/setup.tcl
 read_db $::env(ECO_ROUTE_IN)
@@ -13,8 +13,10 @@ set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(cl
 set block [ord::get_db_block]
 
 set windows {}
-if {[info exists ::env(ECO_ROUTE_PREV)] && $::env(ECO_ROUTE_PREV) ne ""} {
-  set windows [eco_violation_windows $block $::env(ECO_ROUTE_PREV) $::env(ECO_ROUTE_REACH)]
+if {[info exists ::env(ECO_ROUTE_PREV)]} {
+  foreach report $::env(ECO_ROUTE_PREV) {
+    set windows [concat $windows [eco_violation_windows $block $report $::env(ECO_ROUTE_REACH)]]
+  }
 }
 set violations [eco_route_attempt $block $::env(ECO_ROUTE_DRC) $::env(ECO_ROUTE_ITER) $windows]
 
