@@ -85,7 +85,7 @@ $(PNR_DIR)/5_2_route.spef: $(PNR_DIR)/.extract_inputs
 	$(call pnr_stage,flow/scripts/extract.tcl,$(PNR_DIR)/5_2_extract.log,$(ROUTE_THREADS))
 
 $(PNR_DIR)/.eco_inputs: FORCE $(PNR_DIR)/5_2_route.spef
-	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(DRT_THREADS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(DRT_THREADS))
 
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/.eco_inputs
 	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(DRT_THREADS))

@@ -1,7 +1,9 @@
 # ECO on the routed, extracted block
 # Up to three rounds, each in sessions of its own:
-#   eco_round.tcl      reads the routed database and its SPEF, repairs, places the
-#                      changes and writes them with their nets unrouted
+#   eco_round.tcl      reads the routed database and its SPEF, swaps cells of failing
+#                      paths to their SLVT twins (eco_swap.tcl); where that is not
+#                      enough, repairs, places the changes and writes them with their
+#                      nets unrouted
 #   eco_route_run.tcl  one detailed-route attempt with every routed net held; nets
 #                      with a wire across a violation of an earlier attempt are not
 #                      held, so that the router may move them
@@ -54,6 +56,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set result [eco_session flow/scripts/eco_round.tcl $dir/5_3_eco_round$round.log $dir/5_3_eco_round$round.status \
     [list ECO_DB $db ECO_SPEF $spef ECO_ROUND $round ECO_ROUNDS $rounds ECO_PLACED $placed]]
   set state [dict get $result state]
+  if {$state eq "swapped"} {
+    # threshold-voltage swaps alone: placement, routing and parasitics unchanged
+    set db $placed
+    continue
+  }
   if {$state ne "changed"} {
     break
   }

@@ -13,6 +13,7 @@ set_dont_use $::kit(dont_use)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_FLOW_SDC)
 source flow/scripts/eco_slew.tcl
+source flow/scripts/eco_swap.tcl
 set round $::env(ECO_ROUND)
 set rounds $::env(ECO_ROUNDS)
 
@@ -96,6 +97,25 @@ if {$round > $rounds} {
   exit
 }
 
+# threshold-voltage swap, which needs no rerouting
+set swaps [eco_vt_swap $setup_margin $hold_accept]
+incr swaps [eco_vt_swap_slew]
+if {$swaps > 0} {
+  report_slack "round $round after $swaps swaps to SLVT"
+  if {[worst_slack max] >= $setup_accept && [worst_slack min] >= $hold_accept && [llength [eco_slew_pins 0]] == 0} {
+    puts "eco: round $round met the acceptance figures by swaps alone, with placement and routing unchanged"
+    write_db $::env(ECO_PLACED)
+    write_status swapped
+    exit
+  }
+  # The swaps leave the estimator's state behind the netlist (EST-0104 in the repair),
+  # so the estimate and the SPEF are read again.
+  estimate_parasitics -placement
+  foreach corner $::kit_corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -110,14 +130,20 @@ foreach inst [$block getInsts] {
 # repair
 eco_slew_split 10 BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use $::kit(setup_cells)
-# Buffer removal is left out: its first move on route-3's database stopped the
-# session with GRT-0703 (no routed segment at a pin) in the incremental global route.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-set_dont_use $::kit(setup_cells)
-unset_dont_use $::kit(hold_cells)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use $::kit(hold_cells)
+# Setup and hold are repaired only where the swaps left them short of the acceptance
+# figures, since every repaired cell costs a detailed route in a crowded block.
+if {[worst_slack max] < $setup_accept} {
+  unset_dont_use $::kit(setup_cells)
+  # Buffer removal is left out: its first move on route-3's database stopped the
+  # session with GRT-0703 (no routed segment at a pin) in the incremental global route.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  set_dont_use $::kit(setup_cells)
+}
+if {[worst_slack min] < $hold_accept} {
+  unset_dont_use $::kit(hold_cells)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $::kit(hold_cells)
+}
 report_slack "round $round repaired, before rerouting"
 
 # legalise
