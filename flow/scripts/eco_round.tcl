@@ -22,7 +22,6 @@ set rounds $::env(ECO_ROUNDS)
 # to the placement estimate, which is why the estimate is made first. The global-route
 # estimate can't serve here, because the routed database's guides no longer reach
 # every pin that detailed placement moved (RSZ-0074).
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $::kit_corners {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -115,6 +114,11 @@ if {$swaps > 0} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
+
+# The incremental global route starts only after the swaps: a cell swapped while it
+# runs gets its nets' wires removed at its end (20 swapped NAND2 cells lost the wires
+# of 56 nets in a trial on route-3's database).
+global_route -start_incremental
 
 set before [dict create]
 foreach net [$block getNets] {
