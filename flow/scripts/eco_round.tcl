@@ -132,18 +132,27 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-eco_slew_split 10 BUFx6f_ASAP7_75t_L
+# Setup and hold are read before the slew repair, whose new nets only the placement
+# estimate times until the next round extracts them and swaps again.
+set swapped_setup [worst_slack max]
+set swapped_hold [worst_slack min]
+# Each round reads the slews extracted again, so the split takes only the loads
+# within 2% of the limit; at 10% route-3's block got five splits, one of them among
+# the register selects, where the router left a short beside it (release-2's ECO).
+eco_slew_split 2 BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
 # Setup and hold are repaired only where the swaps left them short of the acceptance
-# figures, since every repaired cell costs a detailed route in a crowded block.
-if {[worst_slack max] < $setup_accept} {
+# figures, since every repaired cell costs a detailed route in a crowded block: on
+# route-3's block, setup repair after the slew repair added 2 buffers, 5 sized cells
+# and 4 pin swaps, and the router left shorts beside them in the register selects.
+if {$swapped_setup < $setup_accept} {
   unset_dont_use $::kit(setup_cells)
   # Buffer removal is left out: its first move on route-3's database stopped the
   # session with GRT-0703 (no routed segment at a pin) in the incremental global route.
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   set_dont_use $::kit(setup_cells)
 }
-if {[worst_slack min] < $hold_accept} {
+if {$swapped_hold < $hold_accept} {
   unset_dont_use $::kit(hold_cells)
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set_dont_use $::kit(hold_cells)
