@@ -72,9 +72,18 @@ set fill_masters [concat $::kit(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(clock_layers) -]
 
+# pins over their capacitance limit
+proc cap_violations {} {
+  with_output_to_variable report {
+    report_check_types -max_capacitance -violators
+  }
+  return [regexp -all {VIOLATED} $report]
+}
+
 proc write_status {state} {
   set out [open $::env(ECO_STATUS) w]
-  puts $out [list state $state setup [worst_slack max] hold [worst_slack min] slew [llength [eco_slew_pins 0]]]
+  puts $out [list state $state setup [worst_slack max] hold [worst_slack min] slew [llength [eco_slew_pins 0]] \
+    cap [cap_violations]]
   close $out
 }
 
@@ -83,7 +92,8 @@ set hold [worst_slack min]
 set slew_pins [eco_slew_pins 0]
 puts [format "eco: round %d reads setup %.2f ps, hold %.2f ps, %d slew violations" $round $setup $hold \
   [llength $slew_pins]]
-if {$round > 1 && $setup >= $setup_accept && $hold >= $hold_accept && [llength $slew_pins] == 0} {
+if {$round > 1 && $setup >= $setup_accept && $hold >= $hold_accept && [llength $slew_pins] == 0 && \
+    [cap_violations] == 0} {
   puts "eco: the extracted block holds the acceptance figures"
   write_status accepted
   exit
@@ -101,7 +111,8 @@ set swaps [eco_vt_swap $setup_margin $hold_accept]
 incr swaps [eco_vt_swap_slew]
 if {$swaps > 0} {
   report_slack "round $round after $swaps swaps to SLVT"
-  if {[worst_slack max] >= $setup_accept && [worst_slack min] >= $hold_accept && [llength [eco_slew_pins 0]] == 0} {
+  if {[worst_slack max] >= $setup_accept && [worst_slack min] >= $hold_accept && [llength [eco_slew_pins 0]] == 0 && \
+      [cap_violations] == 0} {
     puts "eco: round $round met the acceptance figures by swaps alone, with placement and routing unchanged"
     write_db $::env(ECO_PLACED)
     write_status swapped
@@ -140,7 +151,11 @@ set swapped_hold [worst_slack min]
 # within 2% of the limit; at 10% route-3's block got five splits, one of them among
 # the register selects, where the router left a short beside it (release-2's ECO).
 eco_slew_split 2 BUFx6f_ASAP7_75t_L
-repair_design -slew_margin 10 -cap_margin 10
+# No repair_design here: its fanout limit of 20 is a placement rule of the flow SDC,
+# not a sign-off limit, and on release-2's routed block it put the 21 loads of
+# gain10999 behind a BUFx2 on the worst path, which read -83.67 ps once extracted.
+# Slew is repaired by the split above and capacitance had no violation; both are in
+# the acceptance check of the next round and in sign-off.
 # Setup and hold are repaired only where the swaps left them short of the acceptance
 # figures, since every repaired cell costs a detailed route in a crowded block: on
 # route-3's block, setup repair after the slew repair added 2 buffers, 5 sized cells
