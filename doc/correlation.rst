@@ -213,6 +213,59 @@ Route-3 after its ECO
 
 M4 carries about as much signal wire as in route-2 (62,926 against 60,008 um), but its fitted extracted capacitance rose from 0.2044 to 0.2307 fF/um, so its wires have close neighbours more often than the track-use probability of 0.4 assumes. Why M4 changed between the two runs was not traced. The routed mix of M2 to M7 is 24.26 ohm/um and 0.1956 fF/um against the placement estimate's 24.51 and 0.1921 (+1.0% and -1.8%), so the estimate of a typical wire stays within 2%. The generator was not changed on the strength of one run. The slack bound passes on this run: global route +0.1 ps against sign-off's -22.7 ps, 22.9 ps apart.
 
+Release-2
+---------
+
+``tests/check_correlation.tcl`` on the final database of release-2 (after its ECO), against that run's sign-off reports, misses the same layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Signal wire (um)
+     - R difference
+     - C estimate (fF/um)
+     - C extracted
+     - C difference
+   * - M2
+     - 65,431
+     - -0.1%
+     - 0.1769
+     - 0.1874
+     - -5.6%
+   * - M3
+     - 202,352
+     - +0.0%
+     - 0.1848
+     - 0.1879
+     - -1.6%
+   * - M4
+     - 62,755
+     - +0.1%
+     - 0.2061
+     - 0.2308
+     - -10.7% (miss)
+   * - M5
+     - 106,582
+     - +0.0%
+     - 0.2005
+     - 0.2041
+     - -1.7%
+   * - M6
+     - 52,626
+     - +0.1%
+     - 0.1902
+     - 0.1760
+     - +8.1%
+   * - M7
+     - 13,705
+     - +0.0%
+     - 0.2019
+     - 0.2028
+     - -0.5%
+
+The routed mix of M2 to M7 is 24.29 ohm/um and 0.1958 fF/um against the placement estimate's 24.51 and 0.1921 (+0.9% and -1.9%). The slack bound passes: global route +0.1 ps against sign-off's +0.9 ps, 0.7 ps apart.
+
 Global route against sign-off
 =============================
 
@@ -255,15 +308,20 @@ The layer values no longer explain the remaining difference. At sign-off's worst
      - -10.8
      - +11.7
      - 2.5
-   * - route-3
+   * - route-3, signoff-3 (partial)
      - +0.1
      - -33.3
-     - not run yet
-     - not measured
+     - -22.7
+     - 22.9
+   * - release-2
+     - +0.1
+     - -33.3; +0.2 after the ECO
+     - +0.9
+     - 0.7
 
 Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off then timed the block after the ECO (run signoff-2) at +11.7 ps, so the bounded comparison passes at 2.5 ps. It passes because the ECO repaired the 22 ps that extraction showed, not because the global-route estimate became exact, and a block routed without that ECO would stand 25.0 ps from it. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
 
-Route-3 read +0.1 ps at global route and -33.3 ps once extracted, 33.4 ps apart, beyond the bound. Its causes are in `Route-3: the chains on the register selects`_.
+Route-3 read +0.1 ps at global route and -33.3 ps once extracted, 33.4 ps apart, beyond the bound. Its causes are in `Route-3: the chains on the register selects`_. Release-2 repeats route-3's databases up to detailed routing exactly, and so its figures before the ECO. Its ECO swapped 96 cells on the failing paths to their SLVT twins, which leaves the parasitics as extracted, and routed one split buffer; the block read +0.2 ps on its new extraction and +0.9 ps at sign-off, 0.7 ps from global route (run release-2).
 
 Stage margins
 =============

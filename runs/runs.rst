@@ -267,13 +267,24 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - `eco-2.rst`
 
+   * - eco-3
+     - as route-3, its routed database; then release-2's first ECO runs
+     - ECO route attempts each in a session of their own; SLVT swaps before repair
+     - -33.29 before, +0.21 after swaps (round 1)
+     - \-
+     - +7.9
+     - \-
+     - 1 to 6 router violations left by each way of treating the nets at a violation; 0 once only the slew split was routed
+     - \-
+     - `eco-3.rst`
+
    * - release-2
-     - 7dfd1be, flow of 1efd573, clean clone and empty build folder
-     - detailed route, stopped ahead of the ECO
-     - as route-3 (identical databases)
-     - \-
-     - \-
+     - 7dfd1be; empty build folder and flow of 1efd573 to detailed route, then flow of 3c58507 from the ECO
+     - sign-off: ``SIGNOFF PASS``
+     - +0.9 (sign-off, func SS); +0.1 at global route, -33.3 extracted before the ECO, +0.2 after it
      - 0
-     - 0 router violations
-     - 12,557 um2
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC deck clean
+     - 7,358 um2 (sign-off)
      - `release-2.rst`
