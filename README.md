@@ -79,4 +79,6 @@ Each of these checks, and the view check, is seen to fail on a bad input. `make 
 
 ## Release
 
-Release 1.0 has not been made. It needs `make signoff` to give `SIGNOFF PASS` from a clean checkout with an empty `build/`, at the commit whose design and flow it releases. Such a run takes about 6.5 hours on this machine, most of it in detailed routing and the ECO's detailed route. When it exists, `make handoff` builds the views in `build/handoff/` from its final database: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies, and a plain SDC for each mode and corner, and `make check-views` compares them with that database and with sign-off's reports.
+Release 1.0 has not been made. Its candidate is commit 3c58507, the design and flow that run release-2 signed off (`SIGNOFF PASS`, `runs/release-2.rst`); the commits after it change documents and records only. The release bar is one `make signoff` from a clean checkout with an empty `build/` at the released commit, and release-2 is not quite that: it began empty at 1efd573 and was continued at 3c58507 with its databases up to detailed routing kept, because their stage inputs are the same content at both commits. That single run takes about four hours on this machine, most of it in detailed routing, and was not run.
+
+`make handoff` builds the views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies, and a plain SDC for each mode and corner. `make check-views` compares them with that database and with sign-off's reports. Both ran on release-2's final database; the result is in "Integration notes: saddleback-bac", section "View comparison".
