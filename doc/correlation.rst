@@ -414,7 +414,7 @@ With the first generator the global-route setup figures for registers were +35.9
      - Extraction with the sign-off rules; changed nets rerouted and extracted again each round
      - swaps to 10 ps, accepted at 0 ps
      - 6 ps, accepted at 5 ps
-     - The swaps to SLVT twins leave the parasitics as extracted, so their figure is sign-off's. On release-2 the round after the ECO's one rerouted split buffer read +0.18 ps setup and +7.89 ps hold on its new extraction, and sign-off +0.86 ps and +7.89 ps, so the ECO's own timing was 0.7 ps pessimistic in setup and exact in hold. The setup acceptance of 0 ps leaves no margin beyond the requirement's; the hold figure keeps 2.9 ps beyond the 5 ps acceptance for chip-level timing, short of the 4 to 6 ps that ``signoff help closing`` reports.
+     - The swaps to SLVT twins leave the parasitics as extracted, so their figure is sign-off's. On release-2 the round after the ECO's one rerouted split buffer read +0.18 ps setup and +7.89 ps hold on its new extraction, and sign-off +0.86 ps and +7.89 ps, so the ECO's own timing was 0.7 ps pessimistic in setup and exact in hold. The setup acceptance of 0 ps leaves no margin beyond the requirement's; the hold slack of +7.89 ps beyond the requirement covers the 4 to 6 ps by which hold inside a block read worse in flat chip-level timing (``signoff help closing``, section asap7).
 
 Release-2 repeats route-3's databases up to detailed routing exactly (its routed DEF is route-3's), so the figures of the first table are release-2's as well; they were not measured again on it. The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clock tree and 10 ps and 8 ps at global route. From route-2 on they use the margins of this table. The 8 ps hold margin at global route left 5.2 ps at sign-off, within the 6.0 ps of optimism measured.
 
