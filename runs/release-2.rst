@@ -100,6 +100,11 @@ The own checks that ``make signoff`` runs after sign-off:
 
 ``make signoff`` therefore ended with an error, from the correlation check alone.
 
+Checks on bad inputs
+====================
+
+``make check-negative`` on this run's databases, views and sign-off reports (17 min 5 s at two threads) ended with ``NEGATIVE FAIL: 1 of 17 cases did not fail as planted``. Sixteen cases failed with the line that names their fault. The case that lowers sign-off's setup slack 30 ps below global route was rejected, but the check also printed the M4 capacitance miss of the good run, which that fault does not explain, so the case counts as an error. The same case passed on route-2, which had no M4 miss.
+
 Not done
 ========
 

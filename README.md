@@ -20,7 +20,8 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 - Setup margin: sign-off's setup slack is +0.9 ps, on a reset path; the ECO accepts at 0 ps on the extracted block, so there is no margin beyond the requirement's own.
 - ECO route: the held nets' 92,544 router patches are not copied as fixed shapes, and the router reads a routed block back with faults that it did not see while routing (eco-2). On release-2 the one rerouted buffer routed clean; larger repairs in the crowded register selects left shorts that six-attempt loops did not always clear (`runs/eco-3.rst`).
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
-- Not run at this commit: a single clean `make signoff` at one commit, and `make check-negative` on release-2 (it ran on route-2, `runs/negative-1.rst`).
+- `make check-negative` on release-2 (17 min, 2 threads): 16 of 17 cases failed as planted. The case "sign-off setup slack 30 ps below global route" is reported as an error, because the correlation check on release-2 also fails for the real M4 capacitance miss, which that fault does not explain; the target therefore fails (listed miss).
+- Not run: a single clean `make signoff` at one commit.
 
 The figures below are those of run release-2 at commit 3c58507, unless a row names another run.
 
