@@ -49,3 +49,13 @@ $(HANDOFF_DIR)/$(BLOCK_NAME).gds: $(PNR_DIR)/6_final.gds
 check-views: $(HANDOFF_VIEWS)
 	PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) KIT_DIR=$(KIT_DIR) \
 	    OPENROAD=$(OPENROAD) $(PYTHON) tests/check_views.py
+
+# the generated tables of the integration notes, from the views, the port slacks that check-views
+# writes beside them and the scan chains of the layout; RUN names the run in the tables
+NOTES ?= doc/integration.rst
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(RUN)" || { echo "set RUN to the name of the run that built $(HANDOFF_DIR)"; exit 1; }
+	$(PYTHON) flow/scripts/pin_table.py --into $(NOTES) $(HANDOFF_DIR)/$(BLOCK_NAME).lef $(RUN)
+	$(PYTHON) flow/scripts/port_table.py --into $(NOTES) $(HANDOFF_DIR) $(BLOCK_NAME) $(RUN)
+	$(PYTHON) flow/scripts/chain_table.py --into $(NOTES) $(PNR_DIR)/scan_chains.txt $(RUN)

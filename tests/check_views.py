@@ -417,6 +417,14 @@ def check_model(corner, flat, signoff, directory):
                       f"another endpoint's worse path, its own best {theirs:+.2f} ps to {end}")
 
 
+def write_port_slacks(corner, flat):
+    """The view netlist's worst slack of each port, for flow/scripts/port_table.py."""
+    path = HANDOFF_DIR / f"port_slack_func_{corner}.tsv"
+    lines = [f"# written by tests/check_views.py: func at {corner} on the view netlist, SPEF and plain SDC, ps"]
+    lines += ["\t".join(record) for record in flat if record[0] in ("port", "unread")]
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     print(f"views {HANDOFF_DIR}, database {PNR_DIR / '6_final.odb'}, sign-off reports {SIGNOFF_REPORTS}")
     print(f"tolerances: netlist against sign-off {FLAT_TOLERANCE_PS} ps, model against netlist and sign-off "
@@ -430,6 +438,8 @@ def main():
                 if signoff is None:
                     continue
                 flat = check_constraints(mode, corner, signoff)
+                if mode == "func" and flat is not None:
+                    write_port_slacks(corner, flat)
                 if mode == "func":
                     print(f"\n== model at {corner} against the view netlist and sign-off")
                     check_model(corner, flat, signoff, directory)

@@ -72,6 +72,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make signoff` | every stage to GDS, then `signoff run signoff/bac.toml` and the own checks |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`_min`), and a plain SDC for each mode and corner (`doc/integration.rst`) |
 | `make check-views` | the views compared with the database they come from and with sign-off's reports of it |
+| `make integration-tables RUN=name` | the generated tables of `doc/integration.rst` (pin map, clock arrivals, port budgets, scan chains) from `build/handoff/`, the port slacks that `make check-views` writes there and the run's `scan_chains.txt` |
 | `make check-negative` | each own check run on bad inputs derived from the results in `build/`, each of which it must reject |
 
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
