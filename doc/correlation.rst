@@ -266,6 +266,35 @@ Release-2
 
 The routed mix of M2 to M7 is 24.29 ohm/um and 0.1958 fF/um against the placement estimate's 24.51 and 0.1921 (+0.9% and -1.9%). The slack bound passes: global route +0.1 ps against sign-off's +0.9 ps, 0.7 ps apart.
 
+The M4 miss, probed
+-------------------
+
+``tests/probes/layer_c_probe.tcl`` and ``layer_c_probe.py`` repeat the check's capacitance fit and fit variants of it that add one term each, on route-2's routed database before its ECO (``5_2_route.odb`` with the flow's SPEF of it) and on release-2's final database (with the check's SPEF of it). They measure only and decide nothing. Fitted M4 capacitance, fF/um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - Route-2
+     - Release-2
+   * - Length per layer (the check's fit)
+     - 0.2044
+     - 0.2308
+   * - Plus the count of cuts of each via layer
+     - 0.1825
+     - 0.2056
+   * - Plus the count of M4 segments
+     - 0.1847
+     - 0.2085
+   * - M4 of nets on a macro pin, other M4
+     - 0.1986, 0.2047
+     - 0.1868, 0.2318
+   * - M4 within 3 um of a macro, other M4
+     - 0.2262, 0.2003
+     - 0.2145, 0.2339
+
+Each added term explains at most 0.07 points more of the spread of net capacitance (99.12% to 99.19% on release-2), so the terms are weakly separated from the lengths. Two causes are ruled out on release-2: M4 beside the macros and on nets that reach a macro pin carries less capacitance per micron than other M4, not more. Via and segment terms take about 0.025 fF/um off M4 in both runs but leave the rise between the runs (+13% with lengths alone, +13% with vias), so the M4 wires themselves have closer neighbours in release-2. Release-2 has 28% more V4 cuts than route-2 (41,962 against 32,786) for 5% more M4 wire, and 36% more M5 wire; which of its changes (the two-level select and reset trees, the six select copies) packed M4 more densely was not traced. Fitted with via terms, M4 would come within 0.3% of the estimate, but M6 would move to +14.5%, so neither fit brings every layer of release-2 within 10%. The check keeps the length-only fit, which is what the global-route estimate uses (it gives vias resistance only), and the M4 row stays a miss.
+
 Global route against sign-off
 =============================
 
