@@ -53,9 +53,17 @@ expect() {
   timeout "$limit" "$@" > "$log" 2>&1
   local status=$?
   local seconds=$((SECONDS - start))
-  local seen other
+  local seen other own=/dev/null
+  if [ -n "${BASELINE:-}" ]; then
+    own=$work/baseline_$BASELINE/failures
+    if [ -e "$work/baseline_$BASELINE/baseline.failed" ] || [ ! -f "$own" ]; then
+      record ERROR "$check" "$fault" "the check did not run on the good inputs: $(tail -1 "$work/baseline_$BASELINE/check.log")" 0
+      return
+    fi
+  fi
   seen=$(grep -m 1 -E -- "$message" "$log")
-  other=$(grep -E 'FAIL|\[ERROR|^Error' "$log" | grep -v -E -- "$message" | grep -v -E -- "${others:-^$}" | head -1)
+  other=$(grep -E 'FAIL|\[ERROR|^Error' "$log" | grep -v -E -- "$message" | grep -v -E -- "${others:-^$}" \
+    | grep -v -x -F -f "$own" | head -1)
 
   if [ $status -eq 0 ]; then
     record MISS "$check" "$fault" "passed on its bad input: $(tail -1 "$log")" $seconds
@@ -63,6 +71,8 @@ expect() {
     record ERROR "$check" "$fault" "timed out after $limit s" $seconds
   elif [ -z "$seen" ]; then
     record ERROR "$check" "$fault" "failed (exit $status) without the fault's message: $(grep -m 1 -E 'FAIL|ERROR' "$log" || tail -1 "$log")" $seconds
+  elif grep -q -x -F -- "$seen" "$own"; then
+    record ERROR "$check" "$fault" "the good inputs fail with the same line: $seen" $seconds
   elif [ -n "$other" ]; then
     record ERROR "$check" "$fault" "failed for another reason too: $other" $seconds
   else
@@ -77,6 +87,27 @@ for file in "$pnr/3_scan.odb" "$pnr/scan_chains.txt" "$pnr/6_final.odb" "$pnr/5_
     exit 1
   fi
 done
+
+# baseline NAME COMMAND...
+# The check run once on the good inputs. A failure line that it prints there belongs to the run,
+# not to a planted fault, so the cases run with BASELINE=NAME do not count that exact line against
+# their fault; the lines are printed with the results. A baseline that times out makes its cases errors.
+baseline() {
+  local name=$1
+  shift
+  mkdir -p "$work/baseline_$name"
+  local log=$work/baseline_$name/check.log
+  timeout "$limit" "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 124 ] || [ $status -gt 128 ]; then
+    touch "$work/baseline_$name/baseline.failed"
+    echo "baseline $name: stopped (exit $status)"
+    return
+  fi
+  grep -E 'FAIL|\[ERROR|^Error' "$log" > "$work/baseline_$name/failures"
+  echo "baseline $name: exit $status, $(wc -l < "$work/baseline_$name/failures") failure lines on the good inputs"
+  sed 's/^/  baseline: /' "$work/baseline_$name/failures"
+}
 
 # openroad session on a copy of a database: NAME SCRIPT DATABASE, settings in the environment
 edit_database() {
@@ -172,18 +203,21 @@ expect slvt_share check_slvt.tcl "cells: LVT swapped to SLVT up to 25% plus one 
   env ODB="$work/slvt_share/6_final.odb" "$openroad" -no_init -no_splash -threads 1 -exit tests/check_slvt.tcl
 
 # correlation
+baseline correlation env ODB="$pnr/6_final.odb" GRT_REPORT="$pnr/5_1_grt_func.rpt" SIGNOFF_REPORT="$reports/report.json" \
+  CORRELATION_DIR="$work/baseline_correlation/correlation" \
+  "$openroad" -no_init -no_splash -threads "$threads" -exit tests/check_correlation.tcl
 derive correlation_slack "$python" tests/cases/correlation_slack.py "$reports/report.json" "$pnr/5_1_grt_func.rpt" 30 \
   "$work/correlation_slack/report.json"
-expect correlation_slack check_correlation.tcl "report.json: sign-off setup slack 30 ps below global route" \
-  '^FAIL global-route setup slack is \+30\.0 ps from sign-off, limit 25 ps$' '^CORRELATION FAIL: 1 misses$' \
+BASELINE=correlation expect correlation_slack check_correlation.tcl "report.json: sign-off setup slack 30 ps below global route" \
+  '^FAIL global-route setup slack is \+30\.0 ps from sign-off, limit 25 ps$' '^CORRELATION FAIL: [0-9]+ misses$' \
   env ODB="$pnr/6_final.odb" GRT_REPORT="$pnr/5_1_grt_func.rpt" SIGNOFF_REPORT="$work/correlation_slack/report.json" \
   CORRELATION_DIR="$work/correlation_slack/correlation" \
   "$openroad" -no_init -no_splash -threads "$threads" -exit tests/check_correlation.tcl
 
 derive correlation_rc awk -v layer=M4 -v scale=1.25 -v output="$work/correlation_rc/rc.tcl" \
   -f tests/cases/correlation_rc.awk "$kit/rc.tcl"
-expect correlation_rc check_correlation.tcl "rc: M4 capacitance estimate 25% high" \
-  '^FAIL M4 pre-route R [-+][0-9.]+% and C \+[0-9.]+% against extraction, limit 10%$' '^CORRELATION FAIL: 1 misses$' \
+BASELINE=correlation expect correlation_rc check_correlation.tcl "rc: M4 capacitance estimate 25% high" \
+  '^FAIL M4 pre-route R [-+][0-9.]+% and C \+[0-9.]+% against extraction, limit 10%$' '^CORRELATION FAIL: [0-9]+ misses$' \
   env ODB="$pnr/6_final.odb" GRT_REPORT="$pnr/5_1_grt_func.rpt" SIGNOFF_REPORT="$reports/report.json" \
   RC="$work/correlation_rc/rc.tcl" CORRELATION_DIR="$work/correlation_rc/correlation" \
   "$openroad" -no_init -no_splash -threads "$threads" -exit tests/check_correlation.tcl
