@@ -266,6 +266,11 @@ Release-2
 
 The routed mix of M2 to M7 is 24.29 ohm/um and 0.1958 fF/um against the placement estimate's 24.51 and 0.1921 (+0.9% and -1.9%). The slack bound passes: global route +0.1 ps against sign-off's +0.9 ps, 0.7 ps apart.
 
+Release-3
+---------
+
+Release-3, the clean run of release 1.0 at commit 6f13cc0, repeated release-2's databases exactly. ``tests/check_correlation.tcl`` in its ``make signoff`` printed the table above to the last digit (48,054 signal nets, M4 capacitance -10.7%, a miss; every other layer within 8.1%) and the same slack comparison: global route +0.1 ps, sign-off +0.9 ps, 0.7 ps apart. Before the ECO the extracted block read -33.29 ps, 33.4 ps from global route, as in route-3 and release-2.
+
 The M4 miss, probed
 -------------------
 
@@ -350,7 +355,7 @@ The layer values no longer explain the remaining difference. At sign-off's worst
 
 Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off then timed the block after the ECO (run signoff-2) at +11.7 ps, so the bounded comparison passes at 2.5 ps. It passes because the ECO repaired the 22 ps that extraction showed, not because the global-route estimate became exact, and a block routed without that ECO would stand 25.0 ps from it. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
 
-Route-3 read +0.1 ps at global route and -33.3 ps once extracted, 33.4 ps apart, beyond the bound. Its causes are in `Route-3: the chains on the register selects`_. Release-2 repeats route-3's databases up to detailed routing exactly, and so its figures before the ECO. Its ECO swapped 96 cells on the failing paths to their SLVT twins, which leaves the parasitics as extracted, and routed one split buffer; the block read +0.2 ps on its new extraction and +0.9 ps at sign-off, 0.7 ps from global route (run release-2).
+Route-3 read +0.1 ps at global route and -33.3 ps once extracted, 33.4 ps apart, beyond the bound. Its causes are in `Route-3: the chains on the register selects`_. Release-2 repeats route-3's databases up to detailed routing exactly, and so its figures before the ECO. Its ECO swapped 96 cells on the failing paths to their SLVT twins, which leaves the parasitics as extracted, and routed one split buffer; the block read +0.2 ps on its new extraction and +0.9 ps at sign-off, 0.7 ps from global route (run release-2, repeated exactly by release-3).
 
 Stage margins
 =============
@@ -445,7 +450,7 @@ With the first generator the global-route setup figures for registers were +35.9
      - 6 ps, accepted at 5 ps
      - The swaps to SLVT twins leave the parasitics as extracted, so their figure is sign-off's. On release-2 the round after the ECO's one rerouted split buffer read +0.18 ps setup and +7.89 ps hold on its new extraction, and sign-off +0.86 ps and +7.89 ps, so the ECO's own timing was 0.7 ps pessimistic in setup and exact in hold. The setup acceptance of 0 ps leaves no margin beyond the requirement's; the hold slack of +7.89 ps beyond the requirement covers the 4 to 6 ps by which hold inside a block read worse in flat chip-level timing (``signoff help closing``, section asap7).
 
-Release-2 repeats route-3's databases up to detailed routing exactly (its routed DEF is route-3's), so the figures of the first table are release-2's as well; they were not measured again on it. The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clock tree and 10 ps and 8 ps at global route. From route-2 on they use the margins of this table. The 8 ps hold margin at global route left 5.2 ps at sign-off, within the 6.0 ps of optimism measured.
+Release-2 and release-3 repeat route-3's databases up to detailed routing exactly (release-2's routed DEF is route-3's, and release-3's logs and router counts are release-2's), so the figures of the first table are theirs as well; they were not measured again on them. The stage scripts at route-1 used 25 ps at placement, 20 ps and 10 ps at the clock tree and 10 ps and 8 ps at global route. From route-2 on they use the margins of this table. The 8 ps hold margin at global route left 5.2 ps at sign-off, within the 6.0 ps of optimism measured.
 
 Measured and estimated
 ======================

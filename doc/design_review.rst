@@ -147,12 +147,12 @@ The plan of the block was worked through concrete cases before design work, and 
      - Global route read 25.0 ps more setup slack than the extracted routed block before the ECO, at the requirement's bound, and the bound was met against sign-off only because the ECO repaired the difference.
      - Medium
      - The worst paths were compared stage by stage between the two estimates (correlation record), and the pre-ECO difference of every run is recorded beside the post-ECO one.
-     - tests/path_correlation.tcl on route-2 and route-3, tests/stage_margins.tcl on route-3. Open after three attempts: route-3's trees for the reset and ready nets left it 33.4 ps apart, on chains that gain buffering builds on the register selects (correlation record, section Route-3: the chains on the register selects). A tree for every net over 20 loads crashed the clock-tree stage. Trees for the 20 nets of 140 loads or more (place-5) took the chains off every endpoint under 50 ps, but global route then missed by 16.7 ps on the reset paths, so it was not routed. The best figure stays route-2's 25.0 ps; release-2 repeats route-3's 33.4 ps. The ECO's swaps to SLVT twins on the extracted block cover the difference there: -33.3 ps to +0.2 ps, and global route against sign-off 0.7 ps apart after the ECO (release-2)
+     - tests/path_correlation.tcl on route-2 and route-3, tests/stage_margins.tcl on route-3. Open after three attempts: route-3's trees for the reset and ready nets left it 33.4 ps apart, on chains that gain buffering builds on the register selects (correlation record, section Route-3: the chains on the register selects). A tree for every net over 20 loads crashed the clock-tree stage. Trees for the 20 nets of 140 loads or more (place-5) took the chains off every endpoint under 50 ps, but global route then missed by 16.7 ps on the reset paths, so it was not routed. The best figure stays route-2's 25.0 ps; release-2 and release-3 repeat route-3's 33.4 ps. The ECO's swaps to SLVT twins on the extracted block cover the difference there: -33.3 ps to +0.2 ps, and global route against sign-off 0.7 ps apart after the ECO (release-2)
    * - C4
      - The ECO removed every filler and decap and placed them again, so its detailed route began at 2,106 violations and took 1 h 43 min for 35 cells.
      - Medium
      - Fill is removed only within 3 um and one row of each new or resized cell, and the rest stays locked around the legaliser. The clock-tree stage names its buffers apart from their nets. The detailed route holds every routed net, routes only the changed ones, and runs each attempt in an OpenROAD session of its own. A round first swaps the cells of failing paths to their SLVT twins, which changes no placement or routing, and places and routes only what is left.
-     - route-3: 932 violations after a whole-die pass. eco-2: the held-net route of 68 changed nets took 16 min to 3 violations; a second route in the same session stopped with DRT-0218. eco-3: attempts in new sessions left 1 to 6 violations in the crowded register selects however the nets there were treated. release-2: 96 swaps and one split buffer, 2 nets rerouted to 0 violations, the whole ECO in 8 min 10 s
+     - route-3: 932 violations after a whole-die pass. eco-2: the held-net route of 68 changed nets took 16 min to 3 violations; a second route in the same session stopped with DRT-0218. eco-3: attempts in new sessions left 1 to 6 violations in the crowded register selects however the nets there were treated. release-2 and release-3: 96 swaps and one split buffer, 2 nets rerouted to 0 violations, the whole ECO in 8 min 10 s
    * - C5
      - The clock-tree stage inserted 2,929 hold buffers, mostly on scan links between neighbours on different clock-tree leaves, whose skew exceeded the 30 ps clock-to-output at FF less the scan input's hold time and the 8 ps uncertainty.
      - Low
@@ -162,5 +162,5 @@ The plan of the block was worked through concrete cases before design work, and 
      - The stage margins of the correlation record had to hold with the changes above, so that setup at SS and hold at SS and FF stay positive in both modes.
      - Medium
      - The margins are measured again on the new run and the record brought up to it.
-     - tests/stage_margins.tcl on route-3, whose databases up to detailed routing release-2 repeats exactly (correlation record, section Stage margins). release-2 at sign-off: setup +0.9 ps at SS and hold +7.9 ps at FF and +21.1 ps at SS in both modes, positive, but the setup figure leaves no margin beyond the requirement
+     - tests/stage_margins.tcl on route-3, whose databases up to detailed routing release-2 and release-3 repeat exactly (correlation record, section Stage margins). release-3 (as release-2) at sign-off: setup +0.9 ps at SS and hold +7.9 ps at FF and +21.1 ps at SS in both modes, positive, but the setup figure leaves no margin beyond the requirement
 

@@ -288,3 +288,14 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0 router violations, DRC deck clean
      - 7,358 um2 (sign-off)
      - `release-2.rst`
+
+   * - release-3
+     - 7dfd1be; fresh clone of 6f13cc0, empty build folder, one ``make signoff``
+     - sign-off: ``SIGNOFF PASS``; release 1.0
+     - +0.9 (sign-off, func SS); +0.1 at global route, -33.3 extracted before the ECO, +0.2 after it
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC deck clean
+     - 7,358 um2 (sign-off)
+     - `release-3.rst`

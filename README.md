@@ -2,48 +2,47 @@
 
 saddleback-bac is the shared-buffer admission and occupancy accounting block of one traffic-manager partition of a data-center switch. It admits or drops every packet from the ingress pipeline within five cycles, keeps the occupancy of 512 queues, 512 priority groups with their headroom, 64 ingress and 64 egress ports and the service pools, raises PFC XOFF for each priority group, credits the releases of the queue manager, and gives software its profiles and counts over AHB-Lite. It is built flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 18 SRAM macros.
 
-<img src="runs/release-2.png" width="240" alt="routed block: four macro columns, PFC strip along the north edge">
+<img src="runs/release-3.png" width="240" alt="routed block: four macro columns, PFC strip along the north edge">
 
-The picture is the final database of run release-2 (west edge on the left, 119.340 x 179.010 um).
+The picture is the final database of run release-3 (west edge on the left, 119.340 x 179.010 um).
 
-**Status: `SIGNOFF PASS` on run release-2; release 1.0 not yet made.** Run release-2 (`runs/release-2.rst`) began as a clean `make route` in an empty build folder at commit 1efd573 and was continued with `make signoff` at commit 3c58507, whose stage inputs up to detailed routing have the same content, so those databases were kept and the ECO, finish, sign-off and own checks ran at 3c58507. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%). A single `make signoff` from an empty build folder at one commit has not been run since the ECO changed, so release 1.0 is not declared.
+**Status: release 1.0, signed off (`SIGNOFF PASS`) by run release-3 at commit 6f13cc0.** Run release-3 (`runs/release-3.rst`) was one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%), so `make signoff` ended with an error after `SIGNOFF PASS`. Release-3 repeated release-2, which had been built from the same stage inputs in two parts at two commits, exactly: the same netlists, router counts, ECO and sign-off figures.
 
-The ECO stage now first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left (here one slew split) is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-2 it took the extracted block from -33.3 ps to +0.2 ps in 8 minutes.
+The ECO stage now first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left (here one slew split) is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-3, as on release-2, it took the extracted block from -33.3 ps to +0.2 ps in 8 minutes.
 
 The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"). Its netlist gives a die of 119.340 x 179.010 um (21,363 um2), within the outline goal of 21,030 to 21,460 um2.
 
 ### What is open
 
 - `signoff/pending` holds one row, `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000.
-- Pre-route RC (own check): the M4 capacitance estimate is 10.7% below extraction on release-2 (10.6% on route-3), beyond the 10% bound, so `tests/check_correlation.tcl` fails and `make signoff` ends with an error after `SIGNOFF PASS`. The cause was not traced.
-- Global route against the extracted block before the ECO (closure class 3): release-2, like route-3, stands 33.4 ps apart (+0.1 ps against -33.3 ps), beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). It stays open after three attempts; the ECO's swaps cover the difference. After the ECO, global route and sign-off stand 0.7 ps apart.
+- Pre-route RC (own check, a requirement): the M4 capacitance estimate is 10.7% below extraction on release-3 (as on release-2; 10.6% on route-3), beyond the 10% bound, so `tests/check_correlation.tcl` fails and `make signoff` ends with an error after `SIGNOFF PASS`. A probe ruled out the macros and via capacitance as the cause: M4's own wires are packed closer than on route-2, where M4 was within 0.9% ("Correlation record: saddleback-bac", section "The M4 miss, probed"). What packed them was not traced, and the generator was not changed after the release run.
+- Global route against the extracted block before the ECO (closure class 3): release-3, like route-3 and release-2, stands 33.4 ps apart (+0.1 ps against -33.3 ps), beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). It stays open after three attempts; the ECO's swaps cover the difference. After the ECO, global route and sign-off stand 0.7 ps apart.
 - Setup margin: sign-off's setup slack is +0.9 ps, on a reset path; the ECO accepts at 0 ps on the extracted block, so there is no margin beyond the requirement's own.
 - ECO route: the held nets' 92,544 router patches are not copied as fixed shapes, and the router reads a routed block back with faults that it did not see while routing (eco-2). On release-2 the one rerouted buffer routed clean; larger repairs in the crowded register selects left shorts that six-attempt loops did not always clear (`runs/eco-3.rst`).
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
-- `make check-negative` on release-2 (17 min, 2 threads): 16 of 17 cases failed as planted. The case "sign-off setup slack 30 ps below global route" is reported as an error, because the correlation check on release-2 also fails for the real M4 capacitance miss, which that fault does not explain; the target therefore fails (listed miss).
-- Not run: a single clean `make signoff` at one commit.
+- `make check-negative` on release-3: @NEGATIVE@. The correlation check's own M4 miss on the good inputs is now listed by the harness and no longer counted against the slack case (on release-2 the same case had been an error for that reason alone).
 
-The figures below are those of run release-2 at commit 3c58507, unless a row names another run.
+The figures below are those of run release-3 at commit 6f13cc0, unless a row names another run.
 
 ## Targets
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | setup slack +0.9 ps at SS in func, TNS 0 (sign-off); shift +5,412.9 ps | release-2, 3c58507 |
-| Hold | 8 ps at SS and FF | +7.9 ps of slack at FF and +21.1 ps at SS on top of the 8 ps, both modes (sign-off) | release-2, 3c58507 |
-| Counter updates per cycle | 100% | 100.0% | release-2 (bench workload), 3c58507 |
-| Decision latency | at most 6 cycles | 5 cycles | release-2 (bench workload), 3c58507 |
-| Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,806 | release-2, RTL 7dfd1be |
-| Macro area | 5,050 to 5,062 um2 | 5,056.1 um2 | release-2 |
-| Starting utilisation | 52% | 52.00% | release-2, `tests/check_floorplan.tcl` |
-| Outline | 3:2, west edge long; die 21,030 to 21,460 um2 (locked goal) | 119.340 x 179.010 um die (21,363 um2) | release-2 |
-| SLVT share | at most 25% of cells | 1.92% (929 of 48,359 cells) | release-2, `tests/check_slvt.tcl` |
-| Static IR drop | 2.5% per rail | VDD 0.97%, VSS 1.00% at 140.8 mW (macro power an estimate) | release-2 |
-| Slew | Liberty's 320 ps | 0 pins over in every mode and corner, worst 312.7 ps at SS | release-2 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts; DRC deck of 258 rules clean; LVS 7 of 7 (by tracing the GDS to the cells' pins; the kit has no LVS deck) | release-2 |
-| Pre-route RC against extraction | within 10%, M2 to M7 | M4 capacitance 10.7% below extraction (missed); other layers within 8.1% | release-2, `tests/check_correlation.tcl` |
-| Global-route WNS against sign-off WNS | within 25 ps | +0.1 ps against +0.9 ps, 0.7 ps apart | release-2 |
-| Global route against the extracted block before the ECO | within 25 ps | +0.1 ps against -33.3 ps, 33.4 ps apart (missed) | release-2 (identical to route-3) |
+| Core clock | 850 MHz (1.176 ns) at SS | setup slack +0.9 ps at SS in func, TNS 0 (sign-off); shift +5,412.9 ps | release-3, 6f13cc0 |
+| Hold | 8 ps at SS and FF | +7.9 ps of slack at FF and +21.1 ps at SS on top of the 8 ps, both modes (sign-off) | release-3, 6f13cc0 |
+| Counter updates per cycle | 100% | 100.0% | release-3 (bench workload), 6f13cc0 |
+| Decision latency | at most 6 cycles | 5 cycles | release-3 (bench workload), 6f13cc0 |
+| Cells (first synthesis, `SERVICE_POOLS` = 4) | about 46,000 | 43,806 | release-3, RTL 7dfd1be |
+| Macro area | 5,050 to 5,062 um2 | 5,056.1 um2 | release-3 |
+| Starting utilisation | 52% | 52.00% | release-3, `tests/check_floorplan.tcl` |
+| Outline | 3:2, west edge long; die 21,030 to 21,460 um2 (locked goal) | 119.340 x 179.010 um die (21,363 um2) | release-3 |
+| SLVT share | at most 25% of cells | 1.92% (929 of 48,359 cells) | release-3, `tests/check_slvt.tcl` |
+| Static IR drop | 2.5% per rail | VDD 0.97%, VSS 1.00% at 140.8 mW (macro power an estimate) | release-3 |
+| Slew | Liberty's 320 ps | 0 pins over in every mode and corner, worst 312.7 ps at SS | release-3 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts; DRC deck of 258 rules clean; LVS 7 of 7 (by tracing the GDS to the cells' pins; the kit has no LVS deck) | release-3 |
+| Pre-route RC against extraction | within 10%, M2 to M7 | M4 capacitance 10.7% below extraction (missed); other layers within 8.1% | release-3, `tests/check_correlation.tcl` |
+| Global-route WNS against sign-off WNS | within 25 ps | +0.1 ps against +0.9 ps, 0.7 ps apart | release-3 |
+| Global route against the extracted block before the ECO | within 25 ps | +0.1 ps against -33.3 ps, 33.4 ps apart (missed) | release-3 (identical to route-3) |
 
 The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is 4.
 
@@ -81,6 +80,8 @@ Each of these checks, and the view check, is seen to fail on a bad input. `make 
 
 ## Release
 
-Release 1.0 has not been made. Its candidate is commit 3c58507, the design and flow that run release-2 signed off (`SIGNOFF PASS`, `runs/release-2.rst`); the commits after it change documents and records only. The release bar is one `make signoff` from a clean checkout with an empty `build/` at the released commit, and release-2 is not quite that: it began empty at 1efd573 and was continued at 3c58507 with its databases up to detailed routing kept, because their stage inputs are the same content at both commits. That single run takes about four hours on this machine, most of it in detailed routing, and was not run.
+Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, frozen at feb49d4 with the change that the specification's section "RTL freeze" gives), signed off by run release-3: one `make signoff` from a fresh clone of 6f13cc0 into an empty build folder, which gave `SIGNOFF PASS` (`runs/release-3.rst`). The tag `v1.0` marks the commit that carries this section. The commits from 6f13cc0 to the tag change no input of a stage of `make signoff` or `make handoff`: they add the generators of the integration notes' tables (`flow/scripts/port_table.py`, `flow/scripts/chain_table.py`, the target `make integration-tables`, and the port slacks that `tests/check_views.py` writes beside the views), the baseline of `tests/negative.sh`, a probe of the M4 capacitance (`tests/probes/`), and documents and records. Every figure of this README, the run table and the records of release 1.0 comes from release-3.
 
-`make handoff` builds the views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies, and a plain SDC for each mode and corner. `make check-views` compares them with that database and with sign-off's reports. Both ran on release-2's final database; the result is in "Integration notes: saddleback-bac", section "View comparison".
+What is signed off and what is open is listed under "What is open" above: the `limits_cells` row of `signoff/pending`, the M4 capacitance estimate, global route against the extracted block before the ECO, the setup margin, the ECO route's limits and the verification's listed weaknesses S7, S8 and the register slot's window of 2 to 6 edges.
+
+`make handoff` builds the views in `build/handoff/` from the final database: GDS (`bac.gds`), abstract LEF (`bac.lef`), the final netlist (`bac.v`), SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`bac_ss.lib`, `bac_ss_min.lib`, `bac_ff.lib`, `bac_ff_min.lib`, each written in a session of its own corner), and a plain SDC for each mode and corner (`bac_func_ss.sdc` and so on). `make check-views` compares them with that database and with sign-off's reports. Both ran on release-3's final database (118 comparisons, no failure); the result and the views' use at each corner are in "Integration notes: saddleback-bac".
