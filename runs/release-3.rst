@@ -94,4 +94,4 @@ Views
 Checks on bad inputs
 ====================
 
-@NEGATIVE@
+``tests/negative.sh`` of the later commit (whose baseline lists the correlation check's failures on the good inputs) on this run's databases, views and sign-off reports, in 18 min at two threads, beside ``make check-views`` and CI: ``NEGATIVE PASS: each of 17 cases failed on its planted fault``. The baseline listed the run's own M4 miss (``FAIL M4 pre-route R +0.1% and C -10.7% against extraction, limit 10%``), which no longer counts against the case that lowers sign-off's slack 30 ps below global route; on release-2 that case had been an error for this reason alone.

@@ -8,7 +8,7 @@ The picture is the final database of run release-3 (west edge on the left, 119.3
 
 **Status: release 1.0, signed off (`SIGNOFF PASS`) by run release-3 at commit 6f13cc0.** Run release-3 (`runs/release-3.rst`) was one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%), so `make signoff` ended with an error after `SIGNOFF PASS`. Release-3 repeated release-2, which had been built from the same stage inputs in two parts at two commits, exactly: the same netlists, router counts, ECO and sign-off figures.
 
-The ECO stage now first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left (here one slew split) is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-3, as on release-2, it took the extracted block from -33.3 ps to +0.2 ps in 8 minutes.
+The ECO stage now first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left (here one slew split) is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-3, as on release-2, it took the extracted block from -33.3 ps to +0.2 ps, in 7 minutes (8 on release-2).
 
 The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engine its own copy of the initialiser's ready flop, for route-2's worst path ("Specification: saddleback-bac", section "RTL freeze"). Its netlist gives a die of 119.340 x 179.010 um (21,363 um2), within the outline goal of 21,030 to 21,460 um2.
 
@@ -18,9 +18,8 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 - Pre-route RC (own check, a requirement): the M4 capacitance estimate is 10.7% below extraction on release-3 (as on release-2; 10.6% on route-3), beyond the 10% bound, so `tests/check_correlation.tcl` fails and `make signoff` ends with an error after `SIGNOFF PASS`. A probe ruled out the macros and via capacitance as the cause: M4's own wires are packed closer than on route-2, where M4 was within 0.9% ("Correlation record: saddleback-bac", section "The M4 miss, probed"). What packed them was not traced, and the generator was not changed after the release run.
 - Global route against the extracted block before the ECO (closure class 3): release-3, like route-3 and release-2, stands 33.4 ps apart (+0.1 ps against -33.3 ps), beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). It stays open after three attempts; the ECO's swaps cover the difference. After the ECO, global route and sign-off stand 0.7 ps apart.
 - Setup margin: sign-off's setup slack is +0.9 ps, on a reset path; the ECO accepts at 0 ps on the extracted block, so there is no margin beyond the requirement's own.
-- ECO route: the held nets' 92,544 router patches are not copied as fixed shapes, and the router reads a routed block back with faults that it did not see while routing (eco-2). On release-2 the one rerouted buffer routed clean; larger repairs in the crowded register selects left shorts that six-attempt loops did not always clear (`runs/eco-3.rst`).
+- ECO route: the held nets' 92,544 router patches are not copied as fixed shapes, and the router reads a routed block back with faults that it did not see while routing (eco-2). On release-2 and release-3 the one rerouted buffer routed clean; larger repairs in the crowded register selects left shorts that six-attempt loops did not always clear (`runs/eco-3.rst`).
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
-- `make check-negative` on release-3: @NEGATIVE@. The correlation check's own M4 miss on the good inputs is now listed by the harness and no longer counted against the slack case (on release-2 the same case had been an error for that reason alone).
 
 The figures below are those of run release-3 at commit 6f13cc0, unless a row names another run.
 
@@ -76,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
 
-Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge and a plain SDC with 5 ps more setup uncertainty. A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. The correlation check reads the run's own routed database and reports, so `tests/negative.sh` first runs it once on the good inputs: a failure line that it prints there belongs to the run, is printed with the results and does not count against a case, and a case whose fault line already appears there is an error. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On route-2 with the reports of signoff-2 all 17 cases fail as planted, in about 18 minutes at two threads. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
+Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge and a plain SDC with 5 ps more setup uncertainty. A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. The correlation check reads the run's own routed database and reports, so `tests/negative.sh` first runs it once on the good inputs: a failure line that it prints there belongs to the run, is printed with the results and does not count against a case, and a case whose fault line already appears there is an error. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On release-3 with its own sign-off reports all 17 cases fail as planted, in 18 minutes at two threads. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
 
 ## Release
 
