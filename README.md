@@ -14,8 +14,8 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 
 ### What is open
 
-- `signoff/pending` holds one row, `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000.
-- Pre-route RC (own check, a requirement): the M4 capacitance estimate is 10.7% below extraction on release-3 (as on release-2; 10.6% on route-3), beyond the 10% bound, so `tests/check_correlation.tcl` fails and `make signoff` ends with an error after `SIGNOFF PASS`. A probe ruled out the macros and via capacitance as the cause: M4's own wires are packed closer than on route-2, where M4 was within 0.9% ("Correlation record: saddleback-bac", section "The M4 miss, probed"). What packed them was not traced, and the generator was not changed after the release run.
+- `signoff/pending` holds two rows. `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. `correlation_m4_c`: the M4 miss of the pre-route RC requirement, below.
+- Pre-route RC (own check, a requirement, row `correlation_m4_c`): the M4 capacitance estimate is 10.7% below extraction on release-3 (as on release-2; 10.6% on route-3), beyond the 10% bound, so `tests/check_correlation.tcl` fails and `make signoff` ends with an error after `SIGNOFF PASS`. A probe ruled out the macros and via capacitance as the cause: M4's own wires are packed closer than on route-2, where M4 was within 0.9% ("Correlation record: saddleback-bac", section "The M4 miss, probed"). What packed them was not traced, and the generator was not changed after the release run.
 - Global route against the extracted block before the ECO (closure class 3): release-3, like route-3 and release-2, stands 33.4 ps apart (+0.1 ps against -33.3 ps), beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). It stays open after three attempts; the ECO's swaps cover the difference. After the ECO, global route and sign-off stand 0.7 ps apart.
 - Setup margin: sign-off's setup slack is +0.9 ps, on a reset path; the ECO accepts at 0 ps on the extracted block, so there is no margin beyond the requirement's own.
 - ECO route: the held nets' 92,544 router patches are not copied as fixed shapes, and the router reads a routed block back with faults that it did not see while routing (eco-2). On release-2 and release-3 the one rerouted buffer routed clean; larger repairs in the crowded register selects left shorts that six-attempt loops did not always clear (`runs/eco-3.rst`).
@@ -79,7 +79,7 @@ Each of these checks, and the view check, is seen to fail on a bad input. `make 
 
 ## Release
 
-Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, frozen at feb49d4 with the change that the specification's section "RTL freeze" gives), signed off by run release-3: one `make signoff` from a fresh clone of 6f13cc0 into an empty build folder, which gave `SIGNOFF PASS` (`runs/release-3.rst`). The tag `v1.0` marks the commit that carries this section. The commits from 6f13cc0 to the tag change no input of a stage of `make signoff` or `make handoff`: they add the generators of the integration notes' tables (`flow/scripts/port_table.py`, `flow/scripts/chain_table.py`, the target `make integration-tables`, and the port slacks that `tests/check_views.py` writes beside the views), the baseline of `tests/negative.sh`, a probe of the M4 capacitance (`tests/probes/`), and documents and records. Every figure of this README, the run table and the records of release 1.0 comes from release-3.
+Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, frozen at feb49d4 with the change that the specification's section "RTL freeze" gives), signed off by run release-3: one `make signoff` from a fresh clone of 6f13cc0 into an empty build folder, which gave `SIGNOFF PASS` (`runs/release-3.rst`). The repository carries no tag: release 1.0 is named by commit 6f13cc0, and its records were added in commits 1748258 to 710ba5e. Those commits change no input of a stage of `make signoff` or `make handoff`: they add the generators of the integration notes' tables (`flow/scripts/port_table.py`, `flow/scripts/chain_table.py`, the target `make integration-tables`, and the port slacks that `tests/check_views.py` writes beside the views), the baseline of `tests/negative.sh`, a probe of the M4 capacitance (`tests/probes/`), and documents and records. Every figure of this README, the run table and the records of release 1.0 comes from release-3.
 
 What is signed off and what is open is listed under "What is open" above: the `limits_cells` row of `signoff/pending`, the M4 capacitance estimate, global route against the extracted block before the ECO, the setup margin, the ECO route's limits and the verification's listed weaknesses S7, S8 and the register slot's window of 2 to 6 edges.
 
