@@ -23,6 +23,37 @@ proc pct {measured estimate} {
   return [expr {100.0 * ($estimate - $measured) / $measured}]
 }
 
+# area of the union of rectangles {xlo ylo xhi yhi}
+proc union_area {rects} {
+  set xs [lsort -integer -unique [concat {*}[lmap rect $rects {list [lindex $rect 0] [lindex $rect 2]}]]]
+  set area 0
+  set x0 [lindex $xs 0]
+  foreach x1 [lrange $xs 1 end] {
+    set spans {}
+    foreach rect $rects {
+      lassign $rect xlo ylo xhi yhi
+      if {$xlo <= $x0 && $xhi >= $x1} {
+        lappend spans [list $ylo $yhi]
+      }
+    }
+    set covered 0
+    set end ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span lo hi
+      if {$end eq "" || $lo > $end} {
+        incr covered [expr {$hi - $lo}]
+        set end $hi
+      } elseif {$hi > $end} {
+        incr covered [expr {$hi - $end}]
+        set end $hi
+      }
+    }
+    incr area [expr {$covered * ($x1 - $x0)}]
+    set x0 $x1
+  }
+  return $area
+}
+
 # least squares fit of net totals to lengths per layer and via counts
 # returns the fitted values and the diagonal of the inverse normal matrix, for standard errors
 proc solve {rows columns} {
@@ -179,35 +210,98 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
 
   # routed length per layer and vias per cut, for each signal net
   # clock nets with a non-default rule are left out, because their spacing is not the signal estimate's
+  # Resistance is fitted to the centre line, point to point, which is the path of the current.
+  # Capacitance is fitted to the drawn length: the area of the union of the net's metal on the
+  # layer (each segment with its extension past its end points, and its vias' metal) over the
+  # layer's width, since the extractor integrates over the drawn metal. On a known case, twenty
+  # M4 pieces of 0.2 um extract at exactly their drawn length of 0.224 um each times the rules'
+  # value, and 12% above it per um of centre line (correlation record, "Known cases").
   set decoder [odb::dbWireDecoder]
   set geometry [dict create]
+  set drawn_geometry [dict create]
+  set via_metal [dict create]
+  set routing_layers {}
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    if {[$tech_layer getType] eq "ROUTING"} {
+      set name [$tech_layer getName]
+      lappend routing_layers $name
+      set half($name) [expr {[$tech_layer getWidth] / 2}]
+      set width_um($name) [expr {2 * $half($name) / $micron}]
+    }
+  }
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || $wire eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
     set amounts [dict create]
+    set rects [dict create]
     set layer ""
     set previous ""
+    set previous_ext ""
     $decoder begin $wire
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
         set layer [[$decoder getLayer] getName]
         set previous ""
       } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
+        set values [$decoder getPoint]
+        set point [lrange $values 0 1]
+        # a point's extension is half the width unless the point gives its own
+        set ext [expr {$opcode == $odb::dbWireDecoder_POINT_EXT && [llength $values] > 2 ? [lindex $values 2] : ""}]
         if {$previous ne ""} {
           set length [expr {(abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])) / $micron}]
           add amounts $layer $length
+          if {[info exists half($layer)]} {
+            lassign $previous x0 y0
+            lassign $point x1 y1
+            set h $half($layer)
+            set e0 [expr {$previous_ext ne "" ? $previous_ext : $h}]
+            set e1 [expr {$ext ne "" ? $ext : $h}]
+            if {$y0 == $y1} {
+              set rect [list [expr {min($x0, $x1) - ($x0 <= $x1 ? $e0 : $e1)}] [expr {$y0 - $h}] \
+                [expr {max($x0, $x1) + ($x0 <= $x1 ? $e1 : $e0)}] [expr {$y0 + $h}]]
+            } else {
+              set rect [list [expr {$x0 - $h}] [expr {min($y0, $y1) - ($y0 <= $y1 ? $e0 : $e1)}] \
+                [expr {$x0 + $h}] [expr {max($y0, $y1) + ($y0 <= $y1 ? $e1 : $e0)}]]
+            }
+            dict lappend rects $layer $rect
+          }
         }
         set previous $point
+        set previous_ext $ext
       } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
         set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
         add amounts V[[$via getBottomLayer] getRoutingLevel] 1
+        # the via stands on the path's last point; its metal on each measured layer
+        if {$previous ne ""} {
+          if {![dict exists $via_metal $via]} {
+            set boxes {}
+            foreach box [$via getBoxes] {
+              set box_layer [$box getTechLayer]
+              if {$box_layer ne "NULL" && [$box_layer getName] in $routing_layers} {
+                lappend boxes [list [$box_layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+              }
+            }
+            dict set via_metal $via $boxes
+          }
+          lassign $previous px py
+          foreach box [dict get $via_metal $via] {
+            lassign $box box_layer bx0 by0 bx1 by1
+            dict lappend rects $box_layer [list [expr {$px + $bx0}] [expr {$py + $by0}] [expr {$px + $bx1}] [expr {$py + $by1}]]
+          }
+        }
+        set previous_ext ""
         set layer [[$decoder getLayer] getName]
       }
     }
-    dict set geometry [string map {\\ ""} [$net getName]] $amounts
+    set name [string map {\\ ""} [$net getName]]
+    dict set geometry $name $amounts
+    set drawn [dict create]
+    dict for {rect_layer list} $rects {
+      dict set drawn $rect_layer [expr {[union_area $list] / $micron / $micron / $width_um($rect_layer)}]
+    }
+    dict set drawn_geometry $name $drawn
   }
 
   # net totals from the spef
@@ -251,6 +345,7 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
   set unmatched 0
   set used [dict create]
   set wire_um [dict create]
+  set drawn_um [dict create]
   dict for {net amounts} $geometry {
     if {![dict exists $totals $net]} {
       incr unmatched
@@ -258,11 +353,15 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     }
     lassign [dict get $totals $net] capacitance resistance
     set lengths [dict filter $amounts key M*]
+    set drawn [dict get $drawn_geometry $net]
     lappend r_rows [list $amounts $resistance]
-    lappend c_rows [list $lengths $capacitance]
+    lappend c_rows [list $drawn $capacitance]
     dict for {layer length} $lengths {
       add used $layer 1
       add wire_um $layer $length
+    }
+    dict for {layer length} $drawn {
+      add drawn_um $layer $length
     }
   }
   if {$unmatched > 0} {
@@ -275,7 +374,10 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     lappend r_columns {*}[dict keys [lindex $row 0]]
   }
   set r_columns [lsort -unique $r_columns]
-  set c_columns [lsearch -all -inline $r_columns M*]
+  foreach row $c_rows {
+    lappend c_columns {*}[dict keys [lindex $row 0]]
+  }
+  set c_columns [lsort -unique $c_columns]
   if {[catch {
     lassign [solve $r_rows $r_columns] r_fit r_inverse
     lassign [solve $c_rows $c_columns] c_fit c_inverse
@@ -290,14 +392,15 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     puts ""
     # track use: routed length over the core's track length, macros included
     puts "track use is the layer's signal wire over the core's tracks; the spread is the fit's standard error"
+    puts "wire_um is the centre line, to which resistance is fitted; drawn_um the drawn metal, to which capacitance is fitted"
     puts ""
-    puts [format "%-6s %6s %9s %6s  %9s %9s %6s %7s  %9s %9s %6s %7s  %s" layer nets wire_um use \
+    puts [format "%-6s %6s %9s %9s %6s  %9s %9s %6s %7s  %9s %9s %6s %7s  %s" layer nets wire_um drawn_um use \
       r_ohm_um r_extract spread r_diff c_ff_um c_extract spread c_diff result]
     foreach layer $layers {
       set nets [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
       set wire [expr {[dict exists $wire_um $layer] ? [dict get $wire_um $layer] : 0.0}]
       if {$nets < $least_nets || $wire < $least_wire_um} {
-        puts [format "%-6s %6d %9.1f %6s  %9.2f %9s %6s %7s  %9.4f %9s %6s %7s  %s" $layer $nets $wire - \
+        puts [format "%-6s %6d %9.1f %9s %6s  %9.2f %9s %6s %7s  %9.4f %9s %6s %7s  %s" $layer $nets $wire - - \
           $estimate(r,$layer) - - - $estimate(c,$layer) - - - miss]
         fail [format "%s carries %d nets and %.1f um, too little to measure (%d nets and %.0f um at least)" $layer $nets $wire $least_nets $least_wire_um]
         continue
@@ -310,7 +413,8 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
       set tech_layer [[ord::get_db_tech] findLayer $layer]
       set pitch [expr {([$tech_layer getDirection] eq "HORIZONTAL" ? [$tech_layer getPitchY] : [$tech_layer getPitchX]) / $micron}]
       set use [expr {100.0 * $wire * $pitch / $core_um2}]
-      puts [format "%-6s %6d %9.1f %5.1f%%  %9.2f %9.2f %5.1f%% %+6.1f%%  %9.4f %9.4f %5.1f%% %+6.1f%%  %s" $layer $nets $wire $use \
+      set drawn [expr {[dict exists $drawn_um $layer] ? [dict get $drawn_um $layer] : 0.0}]
+      puts [format "%-6s %6d %9.1f %9.1f %5.1f%%  %9.2f %9.2f %5.1f%% %+6.1f%%  %9.4f %9.4f %5.1f%% %+6.1f%%  %s" $layer $nets $wire $drawn $use \
         $estimate(r,$layer) $r_extract [dict get $r_error $layer] $r_diff \
         $estimate(c,$layer) $c_extract [dict get $c_error $layer] $c_diff $result]
       if {$result ne "ok"} {
@@ -321,12 +425,15 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     set mix_wire 0.0
     set mix_r 0.0
     set mix_c 0.0
+    set mix_drawn 0.0
     foreach layer $layers {
-      if {[dict exists $wire_um $layer] && [dict exists $r_fit $layer]} {
+      if {[dict exists $wire_um $layer] && [dict exists $r_fit $layer] && [dict exists $drawn_um $layer] && [dict exists $c_fit $layer]} {
         set wire [dict get $wire_um $layer]
+        set drawn [dict get $drawn_um $layer]
         set mix_wire [expr {$mix_wire + $wire}]
+        set mix_drawn [expr {$mix_drawn + $drawn}]
         set mix_r [expr {$mix_r + $wire * [dict get $r_fit $layer]}]
-        set mix_c [expr {$mix_c + $wire * [dict get $c_fit $layer]}]
+        set mix_c [expr {$mix_c + $drawn * [dict get $c_fit $layer]}]
       }
     }
     set signal_layers [lsearch -all -inline -regexp $signal_wire {^M[0-9]+$}]
@@ -341,8 +448,8 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
       set signal_c [expr {[tcl::mathop::+ {*}[lmap layer $signal_layers {set estimate(c,$layer)}]] / [llength $signal_layers]}]
       puts ""
       puts [format "placement wire estimate (%s): %.2f ohm/um and %.4f fF/um; the routed mix of M2 to M7: %.2f and %.4f (%+.1f%% and %+.1f%%)" \
-        $signal_layers $signal_r $signal_c [expr {$mix_r / $mix_wire}] [expr {$mix_c / $mix_wire}] \
-        [pct [expr {$mix_r / $mix_wire}] $signal_r] [pct [expr {$mix_c / $mix_wire}] $signal_c]]
+        $signal_layers $signal_r $signal_c [expr {$mix_r / $mix_wire}] [expr {$mix_c / $mix_drawn}] \
+        [pct [expr {$mix_r / $mix_wire}] $signal_r] [pct [expr {$mix_c / $mix_drawn}] $signal_c]]
     }
     set vias [lsearch -all -inline $r_columns V*]
     puts ""
