@@ -23,6 +23,58 @@ proc pct {measured estimate} {
   return [expr {100.0 * ($estimate - $measured) / $measured}]
 }
 
+# each net's total capacitance in fF from a spef, by name
+proc spef_totals {path} {
+  set names [dict create]
+  set totals [dict create]
+  set scale ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+      continue
+    }
+    if {[regexp {^\*C_UNIT 1 (\S+)} $line -> unit]} {
+      set scale [dict get {PF 1000.0 FF 1.0} $unit]
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> key capacitance]} {
+      if {$scale eq ""} {
+        close $file
+        error "$path gives no capacitance unit before its first net"
+      }
+      dict set totals [string map {\\ ""} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]] [expr {$capacitance * $scale}]
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+      dict set names $key $name
+    }
+  }
+  close $file
+  if {![dict size $totals]} {
+    error "$path holds no net"
+  }
+  return $totals
+}
+
+# a run-time copy of the extraction rules with the coupling and fringe columns of one layer's
+# tables (every context, not its resistance) scaled by a factor; returns the rows scaled
+proc scaled_rules {rules copy level factor} {
+  set in [open $rules]
+  set out [open $copy w]
+  set scaling 0
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Metal (\d+) (\S+)} $line -> table_level context]} {
+      set scaling [expr {$table_level == $level && ![string match RES* $context]}]
+    } elseif {[regexp {^END DIST} $line]} {
+      set scaling 0
+    } elseif {$scaling && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe resistance] && [string is double -strict $distance]} {
+      set line [format "%s %.9g %.9g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+      incr scaled
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $scaled
+}
+
 # area of the union of rectangles {xlo ylo xhi yhi}
 proc union_area {rects} {
   set xs [lsort -integer -unique [concat {*}[lmap rect $rects {list [lindex $rect 0] [lindex $rect 2]}]]]
@@ -368,6 +420,60 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     fail "$unmatched routed nets have no entry in $spef"
   }
 
+  # each layer's capacitance as the extractor gives it, without a fit: the block is extracted again
+  # with a copy of the rules whose capacitance columns of that layer alone are scaled by
+  # 1 + share_delta, and the change of each signal net's total, over share_delta, is the
+  # capacitance of its wires on that layer. The extractor is linear in the tables, so the layers'
+  # shares add up to the nets' totals; a sum off by more than share_tolerance_pct stops the check.
+  # Summed over the signal nets and divided by their drawn length on the layer, it is the layer's
+  # capacitance per um. A least-squares fit of net totals to lengths per layer, which this check
+  # used before, read M4 of release-3 17% high and M7 15% low against these shares
+  # (correlation record, "Capacitance per layer without a fit").
+  set share_delta 0.1
+  set share_tolerance_pct 1.0
+  set share [dict create]
+  set stray [dict create]
+  set share_sum 0.0
+  set base_sum 0.0
+  dict for {net amounts} $geometry {
+    if {[dict exists $totals $net]} {
+      set base_sum [expr {$base_sum + [lindex [dict get $totals $net] 0]}]
+    }
+  }
+  foreach layer $layers {
+    set copy $output_dir/rules_$layer.rules
+    set level [expr {[lsearch -exact $routing_layers $layer] + 1}]
+    if {[scaled_rules $rules $copy $level [expr {1.0 + $share_delta}]] == 0} {
+      fail "the extraction rules have no capacitance table of $layer to scale"
+      continue
+    }
+    extract_parasitics -ext_model_file $copy
+    set scaled_spef $output_dir/[$block getName]_$layer.spef
+    write_spef $scaled_spef
+    set scaled [spef_totals $scaled_spef]
+    dict for {net drawn} $drawn_geometry {
+      if {![dict exists $totals $net]} {
+        continue
+      }
+      if {![dict exists $scaled $net]} {
+        fail "$net has no entry in $scaled_spef"
+        continue
+      }
+      set change [expr {([dict get $scaled $net] - [lindex [dict get $totals $net] 0]) / $share_delta}]
+      set share_sum [expr {$share_sum + $change}]
+      if {[dict exists $drawn $layer] && [dict get $drawn $layer] > 0} {
+        add share $layer $change
+      } else {
+        add stray $layer $change
+      }
+    }
+    file delete $scaled_spef $copy
+  }
+  set share_pct [expr {$base_sum > 0 ? 100.0 * $share_sum / $base_sum : 0.0}]
+  if {abs($share_pct - 100.0) > $share_tolerance_pct} {
+    fail [format "the shares of %s add up to %.2f%% of the signal nets' capacitance, not 100%% within %.0f%%" $layers $share_pct $share_tolerance_pct]
+  }
+
   set r_columns {}
   set c_columns {}
   foreach row $r_rows {
@@ -389,38 +495,45 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
     puts [format "%d signal nets from %s, extracted with %s" [llength $r_rows] $::env(ODB) [file tail $rules]]
     puts [format "the fit explains %.2f%% of the spread of net resistance and %.2f%% of net capacitance" \
       [explained $r_rows $r_fit] [explained $c_rows $c_fit]]
+    puts [format "the layers' capacitance shares add up to %.2f%% of the signal nets' total" $share_pct]
     puts ""
     # track use: routed length over the core's track length, macros included
-    puts "track use is the layer's signal wire over the core's tracks; the spread is the fit's standard error"
-    puts "wire_um is the centre line, to which resistance is fitted; drawn_um the drawn metal, to which capacitance is fitted"
+    puts "track use is the layer's signal wire over the core's tracks; r_extract is fitted to the centre line (wire_um),"
+    puts "with its standard error as spread; c_extract is the layer's share of the extracted capacitance over its drawn"
+    puts "metal (drawn_um), c_fit the least-squares fit of net totals to drawn length, shown only"
     puts ""
-    puts [format "%-6s %6s %9s %9s %6s  %9s %9s %6s %7s  %9s %9s %6s %7s  %s" layer nets wire_um drawn_um use \
-      r_ohm_um r_extract spread r_diff c_ff_um c_extract spread c_diff result]
+    puts [format "%-6s %6s %9s %9s %6s  %9s %9s %6s %7s  %9s %9s %9s %7s  %s" layer nets wire_um drawn_um use \
+      r_ohm_um r_extract spread r_diff c_ff_um c_extract c_fit c_diff result]
     foreach layer $layers {
       set nets [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
       set wire [expr {[dict exists $wire_um $layer] ? [dict get $wire_um $layer] : 0.0}]
       if {$nets < $least_nets || $wire < $least_wire_um} {
-        puts [format "%-6s %6d %9.1f %9s %6s  %9.2f %9s %6s %7s  %9.4f %9s %6s %7s  %s" $layer $nets $wire - - \
+        puts [format "%-6s %6d %9.1f %9s %6s  %9.2f %9s %6s %7s  %9.4f %9s %9s %7s  %s" $layer $nets $wire - - \
           $estimate(r,$layer) - - - $estimate(c,$layer) - - - miss]
         fail [format "%s carries %d nets and %.1f um, too little to measure (%d nets and %.0f um at least)" $layer $nets $wire $least_nets $least_wire_um]
         continue
       }
       set r_extract [dict get $r_fit $layer]
-      set c_extract [dict get $c_fit $layer]
+      set drawn [expr {[dict exists $drawn_um $layer] ? [dict get $drawn_um $layer] : 0.0}]
+      if {![dict exists $share $layer] || $drawn <= 0} {
+        fail "$layer has no extracted capacitance share"
+        continue
+      }
+      set c_extract [expr {[dict get $share $layer] / $drawn}]
       set r_diff [pct $r_extract $estimate(r,$layer)]
       set c_diff [pct $c_extract $estimate(c,$layer)]
       set result [expr {abs($r_diff) <= $rc_limit_pct && abs($c_diff) <= $rc_limit_pct ? "ok" : "miss"}]
       set tech_layer [[ord::get_db_tech] findLayer $layer]
       set pitch [expr {([$tech_layer getDirection] eq "HORIZONTAL" ? [$tech_layer getPitchY] : [$tech_layer getPitchX]) / $micron}]
       set use [expr {100.0 * $wire * $pitch / $core_um2}]
-      set drawn [expr {[dict exists $drawn_um $layer] ? [dict get $drawn_um $layer] : 0.0}]
-      puts [format "%-6s %6d %9.1f %9.1f %5.1f%%  %9.2f %9.2f %5.1f%% %+6.1f%%  %9.4f %9.4f %5.1f%% %+6.1f%%  %s" $layer $nets $wire $drawn $use \
+      puts [format "%-6s %6d %9.1f %9.1f %5.1f%%  %9.2f %9.2f %5.1f%% %+6.1f%%  %9.4f %9.4f %9.4f %+6.1f%%  %s" $layer $nets $wire $drawn $use \
         $estimate(r,$layer) $r_extract [dict get $r_error $layer] $r_diff \
-        $estimate(c,$layer) $c_extract [dict get $c_error $layer] $c_diff $result]
+        $estimate(c,$layer) $c_extract [dict get $c_fit $layer] $c_diff $result]
       if {$result ne "ok"} {
         fail [format "%s pre-route R %+.1f%% and C %+.1f%% against extraction, limit %.0f%%" $layer $r_diff $c_diff $rc_limit_pct]
       }
     }
+    puts "share of each layer's capacitance on nets without wire on it: [join [lmap layer $layers {format "%s %.2f%%" $layer [expr {[dict exists $stray $layer] && $share_sum != 0 ? 100.0 * [dict get $stray $layer] / ([dict get $stray $layer] + ([dict exists $share $layer] ? [dict get $share $layer] : 0.0)) : 0.0}]}] {, }]"
     # the placement estimate averages its layers, the routed block weights them by length
     set mix_wire 0.0
     set mix_r 0.0
@@ -433,7 +546,7 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
         set mix_wire [expr {$mix_wire + $wire}]
         set mix_drawn [expr {$mix_drawn + $drawn}]
         set mix_r [expr {$mix_r + $wire * [dict get $r_fit $layer]}]
-        set mix_c [expr {$mix_c + $drawn * [dict get $c_fit $layer]}]
+        set mix_c [expr {$mix_c + ([dict exists $share $layer] ? [dict get $share $layer] : 0.0)}]
       }
     }
     set signal_layers [lsearch -all -inline -regexp $signal_wire {^M[0-9]+$}]
