@@ -25,6 +25,8 @@ Derivation
 
 ``flow/kit/kit.tcl`` writes ``build/kit/rc.tcl`` from the installed kit when the kit is built. For each layer from M1 to M9 it reads the default width and the track pitch from the technology LEF and takes the tables of the extraction rules for a wire of that width with wires on both neighbouring layers (``OVER n-1 UNDER n+1``, ``UNDER 2`` for M1). Resistance is the rules' resistance per micron. Capacitance is twice the coupling and fringe capacitance of one side, averaged over the distance to the next wire on that side. That wire lies on the first track beside it with probability 0.4, on the second with probability 0.4 x 0.6, and so on, and beyond the last row of the table the wire has no neighbour. Via resistances are the platform's. The generator stops and writes nothing when the rules lack a layer's table, when a table's width differs from the LEF's, or when the liberty units are not kohm and fF.
 
+From commit 724996c the generator gives M2 to M7 measured values instead, and keeps this model for M1, M8 and M9 (section `Estimate from the measurement`_). The rest of this section describes the model with which route-1 to release-3 were built.
+
 The probability stands for the track use around a routed signal wire. Route-1 uses 10.9% (M2) to 31.6% (M3) of the core's tracks for signal wires, counted over the whole core with the macros, and the rails on M2 and the grid's straps on M5 to M7 take more. Wires also gather where other wires are, so the tracks beside a wire are taken more often than the layer's average. A probability of 0.4 brought every layer of route-1 within 6.2% of extraction. The first version of the generator, which route-1 was built with, placed the neighbours one pitch away, edge to edge, and came out 3.7 to 14.1% low in capacitance.
 
 Result
@@ -299,6 +301,196 @@ The M4 miss, probed
      - 0.2145, 0.2339
 
 Each added term explains at most 0.07 points more of the spread of net capacitance (99.12% to 99.19% on release-2), so the terms are weakly separated from the lengths. Two causes are ruled out on release-2: M4 beside the macros and on nets that reach a macro pin carries less capacitance per micron than other M4, not more. Via and segment terms take about 0.025 fF/um off M4 in both runs but leave the rise between the runs (+13% with lengths alone, +13% with vias), so the M4 wires themselves have closer neighbours in release-2. Release-2 has 28% more V4 cuts than route-2 (41,962 against 32,786) for 5% more M4 wire, and 36% more M5 wire; which of its changes (the two-level select and reset trees, the six select copies) packed M4 more densely was not traced. Fitted with via terms, M4 would come within 0.3% of the estimate, but M6 would move to +14.5%, so neither fit brings every layer of release-2 within 10%. The check keeps the length-only fit, which is what the global-route estimate uses (it gives vias resistance only), and the M4 row stays a miss.
+
+The correlation record up to this point measured capacitance with that fit, and this section's reading that M4's wires have closer neighbours in release-2 rests on it. The sections below show that the fit does not measure a layer's capacitance, and replace it; by them, M4's wires carry 2.9% more capacitance per um in release-3 than in route-2, not 13%.
+
+Known cases
+-----------
+
+``tests/probes/rc_cases.tcl`` draws wires by hand on the kit's technology, each case 20 um from the next, extracts them with the platform's rules as the check does, and ``rc_cases.py`` compares each net's total with a value worked out from the rules' tables: twice the coupling and fringe capacitance of one side, from the table of the wire's context, at the spacing to its neighbour, times its drawn length (the centre line plus half a width past each end point). Extracted with commit 4f7bcec's probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Extracted (fF)
+     - From the tables (fF)
+     - Per um of centre line
+     - Per um of drawn metal
+   * - M4, 10 um, alone (``OVER 0``)
+     - 0.6705
+     - 0.6705
+     - 0.0670
+     - 0.0669
+   * - M4, 10 um, other nets on both next tracks
+     - 2.4603
+     - 2.4603
+     - 0.2460
+     - 0.2454
+   * - M4, 10 um, other nets two tracks away
+     - 1.2468
+     - 1.2468
+     - 0.1247
+     - 0.1244
+   * - M4, 10 um, under M5 on every track (``UNDER 5``)
+     - 1.2275
+     - 1.2275
+     - 0.1228
+     - 0.1225
+   * - M4, 10 um, over every M3 and under every M5 track (``OVER 3 UNDER 5``)
+     - 1.5794
+     - 1.5794
+     - 0.1579
+     - 0.1576
+   * - As the last, with other nets on both next M4 tracks
+     - 2.6327
+     - 2.6334
+     - 0.2633
+     - 0.2626
+   * - M3 and M5, 1 um each, alone
+     - 0.0652, 0.0684
+     - 0.0652, 0.0684
+     - 0.0652, 0.0684
+     - 0.0640, 0.0668
+   * - M4, 10 um, with ten vias down to M3, or up to M5, along it
+     - 0.6705, 0.6705
+     - 0.6705
+     - 0.0670
+     - 0.0669
+   * - M4, twenty pieces of 0.2 um in one net
+     - 0.2996
+     - 0.2996
+     - 0.0749
+     - 0.0669
+   * - M4, 10 um, under every fourth M5 track (observation)
+     - 0.9472
+     - (no table)
+     - 0.0947
+     - 0.0945
+
+Every case with a value from the tables agrees within 0.03%. So the extractor takes each piece of metal at its drawn length with the table of its context, gives a via no capacitance of its own, and a short piece's end extensions count in full: twenty 0.2 um pieces read 12% above the rules' value per um of centre line. Context is not proportional to cover: M5 over one track in four, 12.5% of the wire's length, moves M4 halfway from ``OVER 0`` (0.0669 fF/um) to ``UNDER 5`` (0.1225).
+
+Track use, measured
+-------------------
+
+The generator's parameter is the probability that a track beside a signal wire is taken. ``tests/probes/track_use_probe.tcl`` and ``track_use_probe.py`` measure it on routed databases: for the preferred-direction signal wires that the check measures, the share of their length beside which the first, second and third track on a side is taken by metal of another net (wires, vias' metal and supply shapes). Route-2 is measured on ``5_2_route.odb``, release-3 on ``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Route-2, tracks 1, 2, 3
+     - Release-3, tracks 1, 2, 3
+     - Crossing cover below, above (route-2; release-3)
+   * - M2
+     - 0.367, 0.346, 0.335
+     - 0.371, 0.354, 0.341
+     - -, 0.249; -, 0.263
+   * - M3
+     - 0.656, 0.639, 0.633
+     - 0.686, 0.672, 0.666
+     - 0.150, 0.122; 0.149, 0.122
+   * - M4
+     - 0.424, 0.402, 0.388
+     - 0.455, 0.438, 0.425
+     - 0.279, 0.193; 0.291, 0.237
+   * - M5
+     - 0.587, 0.556, 0.534
+     - 0.637, 0.609, 0.584
+     - 0.117, 0.241; 0.121, 0.198
+   * - M6
+     - 0.517, 0.464, 0.466
+     - 0.452, 0.402, 0.384
+     - 0.210, 0.050; 0.224, 0.038
+   * - M7
+     - 0.537, 0.478, 0.447
+     - 0.423, 0.360, 0.313
+     - 0.302, -; 0.254, -
+
+Crossing cover is the share of the length with another net's metal directly on the layer below or above. M2's tracks are not evenly spaced (seven in a row of 0.270 um), so its rows use the tracks that its wires take.
+
+M4's tracks are not taken more often than the other layers': M3 and M5 take 59 to 69% of their first tracks, M4 42 to 46%, close to the generator's 0.4. Between the runs M4's first track moved from 0.424 to 0.455, which the generator's own formula turns into 1.5% more capacitance, against the 13% by which the fit moved. The measurement does not support a per-layer track-use probability for M4, and the generator's probability was not changed on it.
+
+Capacitance per layer without a fit
+-----------------------------------
+
+The extractor is linear in the rules' tables. ``tests/probes/layer_share_probe.tcl`` extracts a database once with the rules and once for each layer with a run-time copy of them whose capacitance columns of that layer alone, in every context, are scaled by 1.1; the change of a net's total, over 0.1, is the capacitance that the extractor gives that net's wires on the layer. Summed over the signal nets that the check measures and divided by their drawn length on the layer (the area of the union of the net's wire and via metal there, over the layer's width), it is the layer's capacitance per um, with no fit. On both databases the shares of M2 to M7 add up to 100.01% of the nets' totals, and no share falls on a net without wire on the layer. Figures of ``layer_share_probe.py`` on the routed databases before the ECO, fF/um, with the fit of net totals to drawn length per layer beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Route-2, share
+     - Route-2, fit
+     - Release-3, share
+     - Release-3, fit
+     - Estimate (commit 6f13cc0)
+     - Estimate against the share, route-2; release-3
+   * - M2
+     - 0.1780
+     - 0.1707
+     - 0.1801
+     - 0.1736
+     - 0.1769
+     - -0.6%; -1.8%
+   * - M3
+     - 0.1834
+     - 0.1840
+     - 0.1870
+     - 0.1834
+     - 0.1848
+     - +0.7%; -1.2%
+   * - M4
+     - 0.1845
+     - 0.1963
+     - 0.1898
+     - 0.2215
+     - 0.2061
+     - +11.7% (miss); +8.6%
+   * - M5
+     - 0.1966
+     - 0.2002
+     - 0.2035
+     - 0.2027
+     - 0.2005
+     - +2.0%; -1.5%
+   * - M6
+     - 0.1917
+     - 0.1777
+     - 0.1811
+     - 0.1739
+     - 0.1902
+     - -0.8%; +5.0%
+   * - M7
+     - 0.1957
+     - 0.2137
+     - 0.1759
+     - 0.2014
+     - 0.2019
+     - +3.2%; +14.8% (miss)
+
+A second, independent check of the shares: ``tests/probes/inlayer_model_probe.py`` works out each net's capacitance from the rules for a wire over nothing (``OVER 0``), side by side, from the distance to the nearest metal of another net along its drawn length, and compares it with extraction with ``-context_depth 0`` (``inlayer_model_probe.tcl``). The model's totals come within 1.2% (route-2) and 1.1% (release-3) of the extractor's, the median net within 0.4%, and fitted against the extractor, the model's share of M3 to M7 needs a scale of 0.994 to 1.007 in both runs (M2 1.09, whose rails and uneven tracks the model treats roughly). In that model M4 carries 0.1578 fF/um in route-2 and 0.1626 in release-3, +3.0%; the least-squares fit of the same extraction reads 0.1671 and 0.1937, +15.9%.
+
+So the fit misreads layers by up to 17% (M4 of release-3, 14% on M7 of release-3) and in either direction (M6 of route-2 7% low), and the M4 miss that it reported since route-3 is not in the wires: M4's capacitance per um rose 2.9% from route-2 to release-3, and the estimate lies above it, not below. The fit takes each net's total as a sum of layer lengths times one value per layer; where nets that carry much of one layer also run through denser surroundings on their other layers, their extra capacitance is read as that layer's. In release-3 the repair nets of the flow (``net*``, 6,601 nets) carry 43,113 of the 62,760 um of M4, and the centre-line fit of those nets alone gives M4 0.2339 fF/um; which of their other wires hold the capacitance that the fit puts on M4 was not traced.
+
+Measured this way, neither routed block meets the requirement with the estimate of commit 6f13cc0: route-2 misses M4 (+11.7%), release-3 misses M7 (+14.8% before the ECO, +15.2% on the final database). M7 of release-3 carries 13,707 um against route-2's 16,218, its first track is taken 42% of its length against 54%, and 24% of it has no neighbour within the table's reach against 14%: a sparser layer carries less capacitance per um. The generator assumes wires on both neighbouring layers all along (``OVER n-1 UNDER n+1``), the largest context, and so reads high wherever the neighbouring layers are sparse: M7, under which M6 covers 25 to 30% of the length and above which M8 carries only the grid, and M4 of route-2.
+
+``tests/check_correlation.tcl`` measures capacitance by the shares from commit 724996c on (seven extractions, about seven minutes at four threads). Resistance keeps the fit to the centre line and via counts, which explains 100.00% of the spread of net resistance and matches the rules' single value per layer within 0.2%.
+
+Drawn length, an intermediate step
+----------------------------------
+
+Before the shares, commit 72237e5 kept the fit but measured drawn metal instead of the centre line, because of the known case of short pieces above. It moved M4 of release-3's final database from -10.7% to -7.0% and every layer within 9.3%, and route-2 within 7.0%. The shares then showed the fit itself to misread layers by more than the length did, so that version was not used for a result; a clean run of it was stopped at the clock tree.
+
+The cause in the layout
+-----------------------
+
+With the shares, what changed from route-2 to release-3 is small on M4 (+2.9% per um) and larger on M7 (-10.1%). On M4 the first track is taken 3 points more often and M5 covers 4.4 points more of its length (release-2 and release-3 carry 36% more M5 wire than route-2); by the tables that accounts for a few percent. On M7 the layer carries 15% less wire and its wires have fewer neighbours. No routing change (layer adjustment or assignment) was made: the capacitance that the fit had put on M4 is not there, and a sparser M7 is no fault of the routing.
+
+Estimate from the measurement
+-----------------------------
+
+From commit 724996c the generator gives M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It is a calibration on this block's two earlier routings, not a value derived from the kit alone, and it holds for blocks routed like them. It lowers M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
 
 Global route against sign-off
 =============================

@@ -427,7 +427,7 @@ if {$::env(ODB) eq "" || ![file exists $::env(ODB)]} {
   # shares add up to the nets' totals; a sum off by more than share_tolerance_pct stops the check.
   # Summed over the signal nets and divided by their drawn length on the layer, it is the layer's
   # capacitance per um. A least-squares fit of net totals to lengths per layer, which this check
-  # used before, read M4 of release-3 17% high and M7 15% low against these shares
+  # used before, read M4 of release-3 17% and M7 14% high and M6 of route-2 7% low against these shares
   # (correlation record, "Capacitance per layer without a fit").
   set share_delta 0.1
   set share_tolerance_pct 1.0
