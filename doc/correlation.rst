@@ -656,7 +656,7 @@ The margins of detailed route and ECO are estimates. The flow's detailed-route s
 Running the check
 =================
 
-The check extracts the database with the platform's rules, fits the layer values, reads the first ``worst slack max`` and ``worst slack min`` lines of the global-route report and the figures of sign-off's ``report.json``, and exits nonzero on any miss or on any input that it cannot read. ``RC`` replaces the kit's ``rc.tcl`` and ``CORRELATION_DIR`` the folder of the SPEF.
+The check extracts the database with the platform's rules, fits the layer resistances, extracts it six times more with a run-time copy of the rules scaled on one layer each for the capacitance shares (section `Capacitance per layer without a fit`_), reads the first ``worst slack max`` and ``worst slack min`` lines of the global-route report and the figures of sign-off's ``report.json``, and exits nonzero on any miss or on any input that it cannot read. ``RC`` replaces the kit's ``rc.tcl`` and ``CORRELATION_DIR`` the folder of the SPEF.
 
 ::
 
@@ -664,7 +664,7 @@ The check extracts the database with the platform's rules, fits the layer values
    SIGNOFF_REPORT=build/signoff/bac/report.json \
    openroad -no_init -no_splash -threads 4 -exit tests/check_correlation.tcl
 
-On route-1 and signoff-1 it passes every layer with the present generator and fails the slack bound. With the first generator's ``rc.tcl`` as ``RC`` it fails M2, M3 and M7 as well.
+On route-1 and signoff-1 the version of the check with the least-squares capacitance fit passed every layer with the generator of that time and failed the slack bound; with the first generator's ``rc.tcl`` as ``RC`` it failed M2, M3 and M7 as well. The present check, with the shares, was run on route-2 (before and after its ECO: M4 +11.7%, a miss), release-3's final database (M7 +15.2%, a miss; every other layer within 8.6%) and release-3's final database with M4's estimate 25% high (``tests/cases/correlation_rc.awk``: M4 +35.7%, a miss, beside M7's). The guard on the sum of the shares (within 1% of the nets' totals) was seen to fire once, on a bad input: the known-case block of ``tests/probes/rc_cases.tcl`` written as a database with one more net of 400 um on M8 (``M8_NET=1 ODB_OUT=...``), whose capacitance no scaled layer carries, adds up to 95.99% and fails. On every routed database so far the shares add up to 100.01%.
 
 Global route against extraction, path by path
 =============================================

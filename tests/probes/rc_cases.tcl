@@ -10,7 +10,7 @@ read_lef $::env(LEF)
 set tech [$db getTech]
 set chip [odb::dbChip_create $db $tech]
 set block [odb::dbBlock_create $chip cases]
-$block setDieArea [odb::Rect x 0 0 480000 60000]
+$block setDieArea [odb::Rect x 0 0 520000 60000]
 set layer(M3) [$tech findLayer M3]
 set layer(M4) [$tech findLayer M4]
 set layer(M5) [$tech findLayer M5]
@@ -187,6 +187,28 @@ for {set k 0} {$k < 20} {incr k} {
   $encoder addTechVia $via(V3)
 }
 $encoder end
+
+# With ODB_OUT set, the block is also written as a database, with a core as large as its die,
+# and with M8_NET set it gets one more net, 400 um of M8 20 um above the other cases' row and a
+# 1 um M4 stub: a signal wire on a layer whose capacitance the correlation check does not scale
+# (a bad input for its share guard).
+if {[info exists ::env(M8_NET)]} {
+  set layer(M8) [$tech findLayer M8]
+  set net [odb::dbNet_create $block c16_m8]
+  set wire [odb::dbWire_create $net]
+  $encoder begin $wire
+  $encoder newPath $layer(M8) ROUTED
+  $encoder addPoint 20000 50116
+  $encoder addPoint 420000 50116
+  $encoder newPath $layer(M4) ROUTED
+  $encoder addPoint 20000 40012
+  $encoder addPoint 21000 40012
+  $encoder end
+}
+if {[info exists ::env(ODB_OUT)]} {
+  $block setCoreArea [$block getDieArea]
+  write_db $::env(ODB_OUT)
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RULES)
