@@ -25,7 +25,7 @@ Derivation
 
 ``flow/kit/kit.tcl`` writes ``build/kit/rc.tcl`` from the installed kit when the kit is built. For each layer from M1 to M9 it reads the default width and the track pitch from the technology LEF and takes the tables of the extraction rules for a wire of that width with wires on both neighbouring layers (``OVER n-1 UNDER n+1``, ``UNDER 2`` for M1). Resistance is the rules' resistance per micron. Capacitance is twice the coupling and fringe capacitance of one side, averaged over the distance to the next wire on that side. That wire lies on the first track beside it with probability 0.4, on the second with probability 0.4 x 0.6, and so on, and beyond the last row of the table the wire has no neighbour. Via resistances are the platform's. The generator stops and writes nothing when the rules lack a layer's table, when a table's width differs from the LEF's, or when the liberty units are not kohm and fF.
 
-From commit 724996c the generator gives M2 to M7 measured values instead, and keeps this model for M1, M8 and M9 (section `Estimate from the measurement`_). The rest of this section describes the model with which route-1 to release-3 were built.
+Commit 724996c gave M2 to M7 measured values instead and kept this model for M1, M8 and M9 (section `Estimate from the measurement`_); after run release-4 commit 9916c8e put this model back for every layer, and the flow uses it. The rest of this section describes the model with which route-1 to release-3 were built.
 
 The probability stands for the track use around a routed signal wire. Route-1 uses 10.9% (M2) to 31.6% (M3) of the core's tracks for signal wires, counted over the whole core with the macros, and the rails on M2 and the grid's straps on M5 to M7 take more. Wires also gather where other wires are, so the tracks beside a wire are taken more often than the layer's average. A probability of 0.4 brought every layer of route-1 within 6.2% of extraction. The first version of the generator, which route-1 was built with, placed the neighbours one pitch away, edge to edge, and came out 3.7 to 14.1% low in capacitance.
 
@@ -490,7 +490,9 @@ With the shares, what changed from route-2 to release-3 is small on M4 (+2.9% pe
 Estimate from the measurement
 -----------------------------
 
-From commit 724996c the generator gives M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It is a calibration on this block's two earlier routings, not a value derived from the kit alone, and it holds for blocks routed like them. It lowers M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
+Commit 724996c gave M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It was a calibration on this block's two earlier routings, not a value derived from the kit alone, and it holds for blocks routed like them. It lowered M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
+
+Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that loses setup margin is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. The values above stay in this record and in commit 724996c for the next attempt, which needs an ECO that closes a larger repair.
 
 Global route against sign-off
 =============================
@@ -544,6 +546,11 @@ The layer values no longer explain the remaining difference. At sign-off's worst
      - -33.3; +0.2 after the ECO
      - +0.9
      - 0.7
+   * - release-4 (measured estimate, not released)
+     - +2.3
+     - -22.5; -0.3 after the ECO
+     - -7.1
+     - 9.3
 
 Route-2, as run with the present generator and the margins below, reported +14.2 ps at global route with ``scan_en`` and ``test_mode`` held at 0 (``build/pnr/5_1_grt_func.rpt``), and -10.8 ps once extracted in the ECO session, which reads the same rules as sign-off. The two are 25.0 ps apart, at the bound. Sign-off then timed the block after the ECO (run signoff-2) at +11.7 ps, so the bounded comparison passes at 2.5 ps. It passes because the ECO repaired the 22 ps that extraction showed, not because the global-route estimate became exact, and a block routed without that ECO would stand 25.0 ps from it. The global-route report of the flow SDC gives +4.5 ps, on paths from ``scan_en`` to the fabric clock gates' test enables that only the flow's constraints have, which is why the correlation check reads the func report.
 
@@ -602,6 +609,8 @@ The margin of a stage must cover how much more slack its own timing shows than s
      - -4.6
      - +3.1
      - +5.9
+
+On release-4, built with the measured estimate of commit 724996c, the same comparison (``make stage-margins``, its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +12.03 ps, global route +2.27 ps, extracted -22.48 ps; 13,680 endpoints in all three views) gave at register and port setup endpoints +23.0 mean, +32.7 at the 95th percentile and +118.5 largest for the placement estimate, and +7.6, +16.4 and +100.7 for global route; at macro inputs +30.2, +94.5 and +111.3, and -6.0, +55.7 and +74.5; hold within +1.5 ps at the 95th percentile. The lower estimate makes placement more optimistic than its 30 ps margin covers at the 95th percentile. The margins below were not changed, since release 1.0's estimate is the flow's again.
 
 The largest setup differences of both estimates lie on the chains of `Route-3: the chains on the register selects`_, and the largest hold differences on scan inputs timed with ``scan_en`` at 0, which keep at least 14.8 ps of hold slack after extraction. On route-1 the same comparison, replayed by hand, gave +30.9 ps mean and +94.5 ps largest for the placement estimate and +20.5 ps and +52.8 ps for global route at register setup endpoints.
 

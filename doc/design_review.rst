@@ -2,7 +2,7 @@
 Design review: saddleback-bac
 =============================
 
-The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, rows S1 onward from the cases worked while the specification was written, and rows C1 to C6 from the closure of the layout after the first complete sign-off run (signoff-2). The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
+The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, rows S1 onward from the cases worked while the specification was written, rows C1 to C6 from the closure of the layout after the first complete sign-off run (signoff-2), and row C7 from the correlation of release 1.0. The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
 
 .. list-table::
    :header-rows: 1
@@ -163,4 +163,9 @@ The plan of the block was worked through concrete cases before design work, and 
      - Medium
      - The margins are measured again on the new run and the record brought up to it.
      - tests/stage_margins.tcl on route-3, whose databases up to detailed routing release-2 and release-3 repeat exactly (correlation record, section Stage margins). release-3 (as release-2) at sign-off: setup +0.9 ps at SS and hold +7.9 ps at FF and +21.1 ps at SS in both modes, positive, but the setup figure leaves no margin beyond the requirement
+   * - C7
+     - The pre-route capacitance requirement (within 10% of extraction, M2 to M7) was judged by a least-squares fit of net totals to lengths per layer, which reported M4 10.7% below extraction on route-3, release-2 and release-3. Each layer's share of the extraction, measured without a fit, shows that the fit misreads layers by up to 17%: M4 is 8.6% above extraction on release-3, and release 1.0's estimate misses M7 instead (+15.2% on release-3; route-2 misses M4 by +11.7%). The estimate assumes wires on both neighbouring layers all along and reads high where they are sparse.
+     - Medium
+     - The correlation check measures the shares (commit 724996c; the known cases of ``tests/probes/rc_cases.tcl`` agree with the rules' tables within 0.03%). An estimate from the shares of route-2 and release-3 (commit 724996c) met every layer within 7.4% on a new layout, but that run failed sign-off in its ECO, so the generator is release 1.0's again (commit 9916c8e) and the miss stays open under the row ``correlation_layer_c`` of ``signoff/pending``.
+     - release-3's final database with the check of 724996c (M7 +15.2%, a miss); release-4 (every layer within 7.4%; sign-off failed: setup -7.1 ps, 64 routing and 21 DRC spacing markers on ECO-rerouted nets)
 

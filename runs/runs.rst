@@ -299,3 +299,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0 router violations, DRC deck clean
      - 7,358 um2 (sign-off)
      - `release-3.rst`
+   * - release-4
+     - 7dfd1be (flow of 724996c: measured layer capacitance)
+     - sign-off (failed)
+     - -7.1 (sign-off, func SS); +2.3 at global route, -22.5 extracted before the ECO, -0.3 on the ECO's last extraction
+     - -63.6 (19 endpoints)
+     - +8.4 (sign-off, FF)
+     - 0
+     - 64 routing and 21 DRC spacing markers on ECO-rerouted nets
+     - 7,325 um2 (sign-off)
+     - `release-4.rst`

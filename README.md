@@ -6,7 +6,7 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the final database of run release-3 (west edge on the left, 119.340 x 179.010 um).
 
-**Status: release 1.0, signed off (`SIGNOFF PASS`) by run release-3 at commit 6f13cc0.** Run release-3 (`runs/release-3.rst`) was one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%), so `make signoff` ended with an error after `SIGNOFF PASS`. Release-3 repeated release-2, which had been built from the same stage inputs in two parts at two commits, exactly: the same netlists, router counts, ECO and sign-off figures.
+**Status: release 1.0, signed off (`SIGNOFF PASS`) by run release-3 at commit 6f13cc0.** Run release-3 (`runs/release-3.rst`) was one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%), so `make signoff` ended with an error after `SIGNOFF PASS`. The check now measures each layer's capacitance by its share of the extraction instead of a least-squares fit, which misread layers by up to 17%; measured so, release-3's M4 is within 8.6% and M7 is 15.2% above extraction, still a miss (row `correlation_layer_c` below). Release-3 repeated release-2, which had been built from the same stage inputs in two parts at two commits, exactly: the same netlists, router counts, ECO and sign-off figures.
 
 The ECO stage now first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left (here one slew split) is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-3, as on release-2, it took the extracted block from -33.3 ps to +0.2 ps, in 7 minutes (8 on release-2).
 
@@ -14,8 +14,8 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 
 ### What is open
 
-- `signoff/pending` holds two rows. `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. `correlation_m4_c`: the M4 miss of the pre-route RC requirement, below.
-- Pre-route RC (own check, a requirement, row `correlation_m4_c`): the M4 capacitance estimate is 10.7% below extraction on release-3 (as on release-2; 10.6% on route-3), beyond the 10% bound, so `tests/check_correlation.tcl` fails and `make signoff` ends with an error after `SIGNOFF PASS`. A probe ruled out the macros and via capacitance as the cause: M4's own wires are packed closer than on route-2, where M4 was within 0.9% ("Correlation record: saddleback-bac", section "The M4 miss, probed"). What packed them was not traced, and the generator was not changed after the release run.
+- `signoff/pending` holds two rows. `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. `correlation_layer_c`: the miss of the pre-route RC requirement, below.
+- Pre-route RC (own check, a requirement, row `correlation_layer_c`): the requirement is missed. `tests/check_correlation.tcl` measures each layer's capacitance as the extractor's share (the block extracted again with the rules' capacitance of one layer scaled; the shares add up to 100.01% of the nets' totals). By that measure release 1.0's estimate is 15.2% above extraction on M7 of release-3 (0.2019 against 0.1752 fF/um) and within 8.6% on M2 to M6; it assumes wires on both neighbouring layers all along and reads high where they are sparse. The least-squares fit that the check used before reported M4 10.7% low instead, an artefact of the fit ("Correlation record: saddleback-bac", sections "Known cases", "Track use, measured" and "Capacitance per layer without a fit"). An estimate taken from the measured shares of route-2 and release-3 (commit 724996c) met every layer within 7.4% on run release-4, a new layout, but that run failed sign-off in its ECO (setup -7.1 ps; 64 routing and 21 DRC spacing markers on 79 rerouted nets, `runs/release-4.rst`), so it is not released and the flow keeps release 1.0's estimate (commit 9916c8e). On the same run global route stood 24.8 ps from the extracted block before the ECO, within the bound that release 1.0 misses.
 - Global route against the extracted block before the ECO (closure class 3): release-3, like route-3 and release-2, stands 33.4 ps apart (+0.1 ps against -33.3 ps), beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). It stays open after three attempts; the ECO's swaps cover the difference. After the ECO, global route and sign-off stand 0.7 ps apart.
 - Setup margin: sign-off's setup slack is +0.9 ps, on a reset path; the ECO accepts at 0 ps on the extracted block, so there is no margin beyond the requirement's own.
 - ECO route: the held nets' 92,544 router patches are not copied as fixed shapes, and the router reads a routed block back with faults that it did not see while routing (eco-2). On release-2 and release-3 the one rerouted buffer routed clean; larger repairs in the crowded register selects left shorts that six-attempt loops did not always clear (`runs/eco-3.rst`).
@@ -39,7 +39,7 @@ The figures below are those of run release-3 at commit 6f13cc0, unless a row nam
 | Static IR drop | 2.5% per rail | VDD 0.97%, VSS 1.00% at 140.8 mW (macro power an estimate) | release-3 |
 | Slew | Liberty's 320 ps | 0 pins over in every mode and corner, worst 312.7 ps at SS | release-3 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 opens and 0 shorts; DRC deck of 258 rules clean; LVS 7 of 7 (by tracing the GDS to the cells' pins; the kit has no LVS deck) | release-3 |
-| Pre-route RC against extraction | within 10%, M2 to M7 | M4 capacitance 10.7% below extraction (missed); other layers within 8.1% | release-3, `tests/check_correlation.tcl` |
+| Pre-route RC against extraction | within 10%, M2 to M7 | M7 capacitance 15.2% above extraction (missed), M2 to M6 within 8.6%, by each layer's share of the extraction (the check of commit 724996c on release-3's final database); the fit used at release 1.0 had read M4 10.7% low | release-3, `tests/check_correlation.tcl` |
 | Global-route WNS against sign-off WNS | within 25 ps | +0.1 ps against +0.9 ps, 0.7 ps apart | release-3 |
 | Global route against the extracted block before the ECO | within 25 ps | +0.1 ps against -33.3 ps, 33.4 ps apart (missed) | release-3 (identical to route-3) |
 
@@ -81,6 +81,8 @@ Each of these checks, and the view check, is seen to fail on a bad input. `make 
 
 Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, frozen at feb49d4 with the change that the specification's section "RTL freeze" gives), signed off by run release-3: one `make signoff` from a fresh clone of 6f13cc0 into an empty build folder, which gave `SIGNOFF PASS` (`runs/release-3.rst`). The repository carries no tag: release 1.0 is named by commit 6f13cc0, and its records were added in commits 1748258 to 710ba5e. Those commits change no input of a stage of `make signoff` or `make handoff`: they add the generators of the integration notes' tables (`flow/scripts/port_table.py`, `flow/scripts/chain_table.py`, the target `make integration-tables`, and the port slacks that `tests/check_views.py` writes beside the views), the baseline of `tests/negative.sh`, a probe of the M4 capacitance (`tests/probes/`), and documents and records. Every figure of this README, the run table and the records of release 1.0 comes from release-3.
 
-What is signed off and what is open is listed under "What is open" above: the `limits_cells` row of `signoff/pending`, the M4 capacitance estimate, global route against the extracted block before the ECO, the setup margin, the ECO route's limits and the verification's listed weaknesses S7, S8 and the register slot's window of 2 to 6 edges.
+No release 1.1 was cut. Commit 724996c changed the layer capacitance estimate and run release-4 built a layout with it that met the pre-route RC requirement but failed sign-off; commit 9916c8e put the estimate back, so the inputs of every stage of `make signoff` are again those of 6f13cc0. The commits after 710ba5e change the correlation check (capacitance by layer shares, run by `make signoff` after sign-off), add probes in `tests/probes/`, and records. With that check, `make signoff` on release 1.0's flow gives `SIGNOFF PASS` and then fails `tests/check_correlation.tcl` on M7, as release-3 failed it on M4.
+
+What is signed off and what is open is listed under "What is open" above: the `limits_cells` and `correlation_layer_c` rows of `signoff/pending` (the latter the M7 capacitance estimate), global route against the extracted block before the ECO, the setup margin, the ECO route's limits and the verification's listed weaknesses S7, S8 and the register slot's window of 2 to 6 edges.
 
 `make handoff` builds the views in `build/handoff/` from the final database: GDS (`bac.gds`), abstract LEF (`bac.lef`), the final netlist (`bac.v`), SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`bac_ss.lib`, `bac_ss_min.lib`, `bac_ff.lib`, `bac_ff_min.lib`, each written in a session of its own corner), and a plain SDC for each mode and corner (`bac_func_ss.sdc` and so on). `make check-views` compares them with that database and with sign-off's reports. Both ran on release-3's final database (118 comparisons, no failure); the result and the views' use at each corner are in "Integration notes: saddleback-bac".
