@@ -485,14 +485,14 @@ Before the shares, commit 72237e5 kept the fit but measured drawn metal instead 
 The cause in the layout
 -----------------------
 
-With the shares, what changed from route-2 to release-3 is small on M4 (+2.9% per um) and larger on M7 (-10.1%). On M4 the first track is taken 3 points more often and M5 covers 4.4 points more of its length (release-2 and release-3 carry 36% more M5 wire than route-2); by the tables that accounts for a few percent. On M7 the layer carries 15% less wire and its wires have fewer neighbours. No routing change (layer adjustment or assignment) was made: the capacitance that the fit had put on M4 is not there, and a sparser M7 is no fault of the routing.
+With the shares, what changed from route-2 to release-3 is small on M4 (+2.9% per um) and larger on M7 (-10.1%). On M4 the first track is taken 3 points more often and M5 covers 4.4 points more of its length (release-2 and release-3 carry 36% more M5 wire than route-2). The generator's formula turns the first change into 1.5%; the second was not turned into a figure. On M7 the layer carries 15% less wire and its wires have fewer neighbours. No routing change (layer adjustment or assignment) was made: the capacitance that the fit had put on M4 is not there, and a sparser M7 is no fault of the routing.
 
 Estimate from the measurement
 -----------------------------
 
-Commit 724996c gave M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It was a calibration on this block's two earlier routings, not a value derived from the kit alone, and it holds for blocks routed like them. It lowered M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
+Commit 724996c gave M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It was a calibration on this block's two earlier routings, not a value derived from the kit alone, and is meant for blocks routed like them. It lowered M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
 
-Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that loses setup margin is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. The values above stay in this record and in commit 724996c for the next attempt, which needs an ECO that closes a larger repair.
+Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that fails sign-off is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. The values above stay in this record and in commit 724996c for the next attempt, which needs an ECO that closes a larger repair.
 
 Global route against sign-off
 =============================
