@@ -75,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
 
-Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge and a plain SDC with 5 ps more setup uncertainty. A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. The correlation check reads the run's own routed database and reports, so `tests/negative.sh` first runs it once on the good inputs: a failure line that it prints there belongs to the run, is printed with the results and does not count against a case, and a case whose fault line already appears there is an error. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On release-3 with its own sign-off reports all 17 cases fail as planted, in 18 minutes at two threads. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
+Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge and a plain SDC with 5 ps more setup uncertainty. A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. The correlation check reads the run's own routed database and reports, so `tests/negative.sh` first runs it once on the good inputs: a failure line that it prints there belongs to the run, is printed with the results and does not count against a case, and a case whose fault line already appears there is an error. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On release-3 with its own sign-off reports all 17 cases fail as planted, in 18 minutes at two threads, and again with the correlation check of layer shares (commit 9916c8e on release-3's results, 31 minutes at four threads), where the check's M7 miss on the good inputs is the baseline and the planted M4 estimate reads +35.7%. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
 
 ## Release
 
