@@ -32,7 +32,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck scan-shift scan-shift-final check-slvt check-correlation path-correlation stage-margins signoff ci \
+.PHONY: all kit synth bench xcheck reset-window register-readback scan-shift scan-shift-final check-slvt check-correlation path-correlation stage-margins signoff ci \
     check-floorplan check-negative clean FORCE
 
 all: finish
@@ -120,6 +120,8 @@ signoff: finish
 	$(SIGNOFF) run $(BLOCK_SIGNOFF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(BLOCK_NAME) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory reset-window || status=1; \
+	$(MAKE) --no-print-directory register-readback || status=1; \
 	$(MAKE) --no-print-directory scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
 	$(MAKE) --no-print-directory check-correlation || status=1; \
@@ -128,6 +130,8 @@ signoff: finish
 ci:
 	$(SIGNOFF) run $(BLOCK_SIGNOFF) --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/ci
 	tests/xcheck.sh
+	tests/reset_window.sh
+	tests/register_readback.sh
 	$(MAKE) --no-print-directory ci-place
 	$(SIGNOFF) run $(BLOCK_SIGNOFF) --early $(CI_ODB) -j $(THREADS) --out $(SIGNOFF_DIR)/early
 	$(MAKE) --no-print-directory check-floorplan
@@ -135,6 +139,12 @@ ci:
 
 xcheck:
 	tests/xcheck.sh
+
+reset-window:
+	tests/reset_window.sh
+
+register-readback:
+	tests/register_readback.sh
 
 scan-shift: $(PNR_DIR)/3_scan.odb
 	tests/scan_shift.sh $(PNR_DIR)/3_scan.odb $(PNR_DIR)/scan_chains.txt

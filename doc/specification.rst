@@ -503,7 +503,7 @@ Initialisation
 
 Let edge t0 be the first edge at which ``rst_n`` is sampled high after a reset. The initialiser owns the 256 slots that begin at edges t0 to t0+255 and writes zero to every counter word and every profile word. A request sampled at any of these edges gets its decision five cycles later with admit 0, reason 1 and every other field but the tag 0, and changes nothing. The request sampled at edge t0+256 is the first that is decided normally. The count of credits to return becomes 16 at edge t0+256, so ``rel_credit`` is high in the 16 cycles that begin at edges t0+256 to t0+271, and no credit is returned before. The status bit "ready" reads 1 from edge t0+256.
 
-Pool sizes, port limits, XOFF flops and status bits are registers. They are set to 0 by ``rst_n`` and are not touched by the initialiser. After initialisation every profile is zero, so every packet is dropped until software writes profiles, limits and sizes.
+Pool sizes, port limits, XOFF flops and status bits are registers. They are set to 0 by ``rst_n`` (pool sizes and port limits one edge later, see `Resets`_) and are not touched by the initialiser. After initialisation every profile is zero, so every packet is dropped until software writes profiles, limits and sizes.
 
 Registers
 =========
@@ -609,6 +609,14 @@ Resets
 ======
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are active low, may be asserted at any time and are released synchronously to their own clock. Each is used directly as a synchronous reset by the flops of its own domain, because ASAP7 scan flops have no asynchronous reset and because a synchroniser's delay would lose a request or transfer in the first cycle after the release. The constraints give both a functional input delay of half a period from the partition's reset distribution, ``rst_n`` 588 ps after ``clk`` and ``hresetn`` 1,250 ps after ``hclk``. That leaves 553 ps for ``rst_n`` and 1,175 ps for ``hresetn`` to reach every flop of its domain after setup uncertainty, so that every flop leaves reset at the same edge.
+
+The configuration registers are the one exception. Pool sizes, the headroom pool size and the 128 port limits take their reset from nine registered copies of ``rst_n`` in the register unit (``u_registers.reset_copy``). Copies 0 to 7 each serve 16 port limits, the ingress limits first, and copy 8 serves the pool sizes and the headroom pool size. These 2,660 flops are therefore reset one edge after the rest of the core domain, and they leave reset one edge after t0, where t0 is the first edge at which ``rst_n`` is sampled high. No port and no slot sees the extra edge:
+
+#. While ``rst_n`` is low no slot runs, and every output of the core is 0.
+#. The initialiser owns every slot from t0 to t0+255. The first slot reaches stage A in the cycle after edge t0+256, and a register write reaches stage W no earlier than t0+259.
+#. ``rst_n`` is asserted for at least 32 cycles, so the configuration registers have been 0 for at least 30 edges when it is released.
+
+An assertion in the register unit holds this in simulation. While any copy is low, and until 256 edges after the copies rise, no register write may be in stage W and no admission or release slot in stage R or X. ``tests/reset_window.sh`` runs the block from two releases of ``rst_n`` with requests held valid, so that the first slot after initialisation meets that edge, and it fails when the assertion fires (with the initialisation window one cycle shorter, ``tests/cases/reset_window_init.patch``). Every other flop of the core keeps ``rst_n`` directly, among them the request register and decision pipeline, the slot choice, the release FIFO and credit count, the XOFF flops behind ``pfc_xoff``, the status bits, the initialiser and the bridge, because their state reaches a port or a slot within one cycle of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -861,6 +869,8 @@ RTL freeze
 The RTL is frozen at commit feb49d4. At 52% starting utilisation with the flops counted as scan flops, its netlist gives a core of 116.856 x 176.310 um and a die of 119.016 x 178.524 um (21,247 um2), a 3:2 rectangle with the west edge long. A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it.
 
 One change has been made since the freeze, at commit 7dfd1be. The initialiser's ready flop drove the write selects of all 18 macros across the four macro columns, and placement buffered that net as a chain of nine ``BUFx24`` stages with 16 to 34 loads each. The queue bank read address at its end was the worst routed path of run route-2 (-10.8 ps at SS before the ECO). The initialiser now holds six copies of the ready flop, one for each memory engine (queue, PG, headroom, ingress port, egress port and profiles), and each engine's selects come from its own copy. Every copy takes the same value at the same edge as the ready flop, so the function and the reset timing are unchanged. Synthesis keeps the copies apart (``SYNTH_KEEP_REGISTERS``). The netlist has 6 more flops and 65.9 um2 more cell area (5,719.5 um2 counted as scan flops), so the floorplan rule gives a die of 119.340 x 179.010 um (21,363 um2, run route-3) in place of 119.016 x 178.524 um, within the outline goal of the locked limits (21,030 to 21,460 um2).
+
+A second change was made for release 1.1. Release 1.0 (run release-3) signed off with +0.86 ps of setup at SS on a path from ``rst_n`` to ``u_registers.eport_limits[21][5]``, and all 19 failing endpoints of run release-4 (-7.06 ps) ran from ``rst_n`` into ``u_registers.iport_limits``. ``rst_n`` arrives 588 ps into the cycle and had to reach, besides the rest of the core, the 2,660 write-data mask gates (one for each flop, from the synchronous reset) and 132 clock-gate enables of the configuration registers. These now take their reset from nine registered copies of ``rst_n`` (section `Resets`_), which leaves ``rst_n`` 11 loads in the netlist and gives the copies a whole cycle to their loads. The ports' behaviour is unchanged. The netlist has 9 more flops and 43,543 cells, against 43,824 from the same kit before the change (run release-4), and the floorplan rule gives a die of 119.232 x 178.848 um (21,324 um2), within the outline goal. A first version shared one write-data mask across all the registers. It removed 2,640 gates and 368 um2 of cell area, and the floorplan rule then gave a die of 117.396 x 176.094 um (20,673 um2), below the outline goal, in which macro column I1 (174.512 um) no longer fit the 173.880 um core. Each copy therefore drives the mask gates of its own registers, as ``rst_n`` did.
 
 Limitations
 ===========

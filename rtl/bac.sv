@@ -637,7 +637,8 @@ module bac #(
     .release_overflow      (release_overflow),
     .count_saturated       (count_saturated),
     .pool_use_saturated    (pool_use_saturated),
-    .pool_size_below_use   (pool_size_below_use)
+    .pool_size_below_use   (pool_size_below_use),
+    .slot_past_a           (r_admission | r_release | x_admission | x_release)
   );
 
 endmodule

@@ -63,7 +63,8 @@ module bac_registers #(
   input  logic                        release_overflow,
   input  logic                        count_saturated,
   input  logic                        pool_use_saturated,
-  input  logic                        pool_size_below_use
+  input  logic                        pool_size_below_use,
+  input  logic                        slot_past_a
 );
 
   logic        accept;
@@ -137,6 +138,7 @@ module bac_registers #(
   logic [19:0] iport_value;
   logic [19:0] eport_value;
   logic [4:1]  status;
+  logic [8:0]  reset_copy;
   logic        iport_forward;
   logic        eport_forward;
   logic [4:1]  status_clear;
@@ -327,25 +329,41 @@ module bac_registers #(
   // register writes at the end of stage W
   assign register_write = w_stage & write & ~error;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 64; p++) begin
+  // configuration reset
+  // Pool sizes, the headroom pool size and the port limits are reset from
+  // registered copies of rst_n, one edge after the rest of the core, so that
+  // rst_n need not reach their mask gates and clock-gate enables in the half
+  // cycle left after its input delay. No slot or register write touches them
+  // in that edge (specification, section Resets). Copies 0 to 7 serve 16 port
+  // limits each and copy 8 the pool sizes. Synthesis keeps the copies apart.
+  for (genvar i = 0; i < 9; i++) begin : g_reset_copy
+    always_ff @(posedge clk) begin
+      reset_copy[i] <= rst_n;
+    end
+  end
+
+  for (genvar p = 0; p < 64; p++) begin : g_port_limit
+    always_ff @(posedge clk) begin
+      if (!reset_copy[p / 16]) begin
         iport_limits[p] <= 20'd0;
-        eport_limits[p] <= 20'd0;
+      end
+      else if (register_write & iport_limit & (index[5:0] == 6'(p))) begin
+        iport_limits[p] <= reg_wdata[19:0];
       end
     end
-    else begin
-      if (register_write & iport_limit) begin
-        iport_limits[index[5:0]] <= reg_wdata[19:0];
+
+    always_ff @(posedge clk) begin
+      if (!reset_copy[4 + p / 16]) begin
+        eport_limits[p] <= 20'd0;
       end
-      if (register_write & eport_limit) begin
-        eport_limits[index[5:0]] <= reg_wdata[19:0];
+      else if (register_write & eport_limit & (index[5:0] == 6'(p))) begin
+        eport_limits[p] <= reg_wdata[19:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_copy[8]) begin
       for (int p = 0; p < SERVICE_POOLS; p++) begin
         pool_sizes[p] <= 20'd0;
       end
@@ -360,6 +378,18 @@ module bac_registers #(
       if (register_write & headroom_size_target) begin
         headroom_size <= reg_wdata[19:0];
       end
+    end
+  end
+
+  // While a copy is low, and until the initialiser hands the slots over 256
+  // edges after the copies rise, no register write is in stage W and no
+  // admission or release slot is in stage R or X.
+  logic [8:0] reset_age;
+
+  always @(posedge clk) begin
+    reset_age <= (&reset_copy) ? reset_age + 9'(reset_age != 9'd511) : 9'd0;
+    if (!(&reset_copy) | (reset_age <= 9'd256)) begin
+      assert (!register_write & !slot_past_a);
     end
   end
 

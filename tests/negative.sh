@@ -155,6 +155,22 @@ expect xcheck_hresp_reset xcheck.sh "rtl: ahb_hresp not reset" \
   '^XCHECK FAIL(: [0-9]+ cycles with an unknown control output)?$' \
   tests/xcheck.sh "$work/xcheck_hresp_reset/rtl"
 
+# configuration reset assertion
+derive reset_window_init cp -r rtl "$work/reset_window_init/rtl"
+derive reset_window_init patch --batch --forward -d "$work/reset_window_init/rtl" -p1 -i "$PWD/tests/cases/reset_window_init.patch"
+expect reset_window_init reset_window.sh "rtl: initialisation window one cycle shorter" \
+  '^RESET WINDOW FAIL: assertion failed$' \
+  '^ERROR: .*bac_registers\.sv:[0-9]+: *$' \
+  env RESET_WINDOW_DIR="$work/reset_window_init/simulation" tests/reset_window.sh "$work/reset_window_init/rtl"
+
+# configuration registers read back
+derive readback_eport_index cp -r rtl "$work/readback_eport_index/rtl"
+derive readback_eport_index patch --batch --forward -d "$work/readback_eport_index/rtl" -p1 -i "$PWD/tests/cases/readback_eport_index.patch"
+expect readback_eport_index register_readback.sh "rtl: egress port limit 21 decoded at index 23" \
+  '^READBACK mismatch at 0x1154: ' \
+  '^READBACK FAIL(: 1 of [0-9]+ registers read back wrong)?$' \
+  env READBACK_DIR="$work/readback_eport_index/simulation" tests/register_readback.sh "$work/readback_eport_index/rtl"
+
 # floorplan and scan targets on the placed database
 floorplan() {
   local name=$1 fault=$2 message=$3 others=$4

@@ -10,8 +10,8 @@ BLOCK_TOP_PARAMETERS := $(if $(SERVICE_POOLS),SERVICE_POOLS $(SERVICE_POOLS))
 BLOCK_MACROS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32
 
 # registers that synthesis keeps apart: the initialiser's ready flop and its copies,
-# one for each memory engine
-BLOCK_KEEP_REGISTERS := u_init.ready u_init.ready_copy
+# one for each memory engine, and the copies of rst_n for the configuration registers
+BLOCK_KEEP_REGISTERS := u_init.ready u_init.ready_copy u_registers.reset_copy
 
 # synthesis maps at the core clock period
 BLOCK_SYNTH_PERIOD_PS := 1176

@@ -66,9 +66,12 @@ set ::design(port_branches) {
 # distribution trees built in placement
 # rst_n has 553 ps from its pin to every core flop, and its inverse serves 226 loads.
 # Each copy of the initialiser's ready flop serves the write selects of one engine's
-# macros. Entries: {port PORT PREFIX INVERSE_PREFIX} or {registers PATTERN OUTPUT
-# PREFIX}, where the pattern's one group numbers the copies.
+# macros, and each copy of rst_n in the register unit the write-data mask or 16
+# clock-gate enables of the configuration registers. Entries: {port PORT PREFIX
+# INVERSE_PREFIX} or {registers PATTERN OUTPUT PREFIX}, where the pattern's one group
+# numbers the copies.
 set ::design(distribution_trees) {
   {port rst_n reset_tree reset_inverse_tree}
   {registers {^u_init\.ready_copy\\?\[(\d+)\\?\]} QN ready_copy_tree}
+  {registers {^u_registers\.reset_copy\\?\[(\d+)\\?\]} QN reset_copy_tree}
 }
