@@ -610,7 +610,7 @@ The margin of a stage must cover how much more slack its own timing shows than s
      - +3.1
      - +5.9
 
-On release-4, built with the measured estimate of commit 724996c, the same comparison (``make stage-margins``, its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +12.03 ps, global route +2.27 ps, extracted -22.48 ps; 13,680 endpoints in all three views) gave at register and port setup endpoints +23.0 mean, +32.7 at the 95th percentile and +118.5 largest for the placement estimate, and +7.6, +16.4 and +100.7 for global route; at macro inputs +30.2, +94.5 and +111.3, and -6.0, +55.7 and +74.5; hold within +1.5 ps at the 95th percentile. The lower estimate makes placement more optimistic than its 30 ps margin covers at the 95th percentile. The margins below were not changed, since release 1.0's estimate is the flow's again.
+On release-4, built with the measured estimate of commit 724996c, the same comparison (``make stage-margins``, its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +12.03 ps, global route +2.27 ps, extracted -22.48 ps; 13,680 endpoints in all three views) gave at register and port setup endpoints +23.0 mean, +32.7 at the 95th percentile and +118.5 largest for the placement estimate, and +7.6, +16.4 and +100.7 for global route; at macro inputs +30.2, +94.5 and +111.3, and -6.0, +55.7 and +74.5; hold within +1.5 ps at the 95th percentile. The lower estimate makes placement more optimistic than a 30 ps margin covers at the 95th percentile, so with that estimate (commit 724996c, again the flow's from release 1.1) placement and the clock tree repair to 35 ps. The global-route margin of 50 ps covers its 95th percentile of 16.4 ps and stays.
 
 The largest setup differences of both estimates lie on the chains of `Route-3: the chains on the register selects`_, and the largest hold differences on scan inputs timed with ``scan_en`` at 0, which keep at least 14.8 ps of hold slack after extraction. On route-1 the same comparison, replayed by hand, gave +30.9 ps mean and +94.5 ps largest for the placement estimate and +20.5 ps and +52.8 ps for global route at register setup endpoints.
 
@@ -627,12 +627,12 @@ With the first generator the global-route setup figures for registers were +35.9
      - Basis
    * - Placement
      - Placement estimate, ideal clocks
-     - 30 ps
+     - 35 ps
      - none
-     - Covers the 95th percentile of the placement estimate at register endpoints (28.2 ps on route-3, mean 13.1 ps). Its tail is left to global routing, which sees it, and the tree's skew is not known yet. Hold is not repaired before the tree.
+     - Covers the 95th percentile of the placement estimate at register endpoints (32.7 ps on release-4, mean 23.0 ps, with the estimate of commit 724996c that the flow uses; 28.2 ps on route-3 with the earlier one). Its tail is left to global routing, which sees it, and the tree's skew is not known yet. Hold is not repaired before the tree.
    * - Clock tree
      - Placement estimate, built tree
-     - 30 ps
+     - 35 ps
      - 12 ps
      - The same estimate as at placement. Hold read at most 1.3 ps optimistic at the 95th percentile and 18.4 ps at one scan input that keeps 14.8 ps after extraction, and about 5 ps more is kept because hold inside a block read 4 to 6 ps worse in flat chip-level timing (``signoff help closing``, section asap7).
    * - Global route

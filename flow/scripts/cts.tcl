@@ -274,7 +274,7 @@ report_tns -min
 # repair
 # SLVT is freed for setup repair alone. The margins are the clock tree's in the
 # correlation record.
-set setup_margin 30
+set setup_margin 35
 set hold_margin 12
 unset_dont_use $::kit(setup_cells)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

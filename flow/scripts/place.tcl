@@ -90,9 +90,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair
-# slvt cells are freed for this step alone; the margin is the placement estimate's
-# mean optimism in the correlation record
-set setup_margin 30
+# slvt cells are freed for this step alone; the margin covers the placement
+# estimate's 95th percentile at register endpoints (correlation record)
+set setup_margin 35
 unset_dont_use $::kit(setup_cells)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_dont_use $::kit(setup_cells)
