@@ -18,6 +18,8 @@ Class rules, applied in this order to the worst path of each endpoint:
   4 startpoint and endpoint both in the decision pipeline: slot, decision, counter engines, pool,
     limits and profiles, clock gates of those units included
   5 every other endpoint
+  6 (checked first) startpoint a copy of rst_n in the register unit (u_registers.reset_copy, from
+    release 1.1), endpoint a flop of the pool sizes, headroom pool size or port limits or their gate
 """
 import re
 import sys
@@ -29,12 +31,14 @@ CLASSES = {
     3: "port-limit and XOFF reads behind the selects",
     4: "decision loop",
     5: "others",
+    6: "configuration reset from a copy of rst_n",
 }
 
 # Synthesis flattens the hierarchy and names a unit's output flops after the top-level net, so
 # u_registers.pool_sizes is pool_size[...] and u_pfc.r_xoff is r_xoff.
 COPY_FLOPS = re.compile(r"^(u_registers\.pool_sizes|pool_size|u_registers\.headroom_size|headroom_size"
                         r"|u_registers\.iport_limits|u_registers\.eport_limits)[\[$]")
+RESET_COPIES = re.compile(r"^u_registers\.reset_copy[\[$]")
 LIMIT_READS = re.compile(r"^(u_registers\.)?r_[ie]port_limit[\[$]")
 XOFF_READS = re.compile(r"^((u_pfc\.)?r_xoff|u_decision\.x_xoff_merged|u_decision\.x_xoff_forward)[\[$]")
 SELECT_FLOPS = re.compile(r"^(u_registers\.(index|field|queue_profile|pg_profile|iport_limit|eport_limit"
@@ -124,6 +128,8 @@ def classify(end, start, gates):
     else:
         registers = [unit]
     launch = instance(start)
+    if RESET_COPIES.match(launch) and any(COPY_FLOPS.match(register) for register in registers):
+        return 6
     if start == "rst_n":
         return 1 if any(COPY_FLOPS.match(register) for register in registers) else 2
     if any(LIMIT_READS.match(register) or XOFF_READS.match(register) for register in registers):
