@@ -289,8 +289,24 @@ proc rules_table {level context layer_width} {
 # layer rc from the extraction rules
 # Each layer is taken at its default width, between wires on both neighbouring layers, and
 # its neighbours' spacing follows the track use of a routed block. Each track beside the wire
-# is taken with the probability below, which matched the routed block on M2 to M7.
+# is taken with the probability below. That model serves M1, M8 and M9, which carry no signal
+# wire in this block.
 set track_taken 0.4
+# The signal layers M2 to M7 take the capacitance per um of drawn metal that the extractor gave
+# their signal wires on the two routed blocks of this design measured so far, route-2 and
+# release-3 (each routed database before its ECO), averaged. Each figure is the layer's share
+# of the extracted capacitance (tests/check_correlation.tcl, the same rules with that layer's
+# capacitance columns scaled), not a fit. The model above, which assumes wires on both
+# neighbouring layers all along, read 8 to 13% high on M4 and up to 15% high on M7 against them
+# (correlation record, "Capacitance per layer without a fit"). fF per um:
+#            route-2  release-3  mean
+#   M2       0.1780   0.1801     0.1791
+#   M3       0.1834   0.1870     0.1852
+#   M4       0.1845   0.1898     0.1872
+#   M5       0.1966   0.2035     0.2001
+#   M6       0.1917   0.1811     0.1864
+#   M7       0.1957   0.1759     0.1858
+array set measured_capacitance {M2 0.1791 M3 0.1852 M4 0.1872 M5 0.2001 M6 0.1864 M7 0.1858}
 set rc_lines {}
 set top_level [llength $routing_layers]
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
@@ -311,6 +327,9 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set resistance [track_mean $resistance_rows 1 $pitch($name) $width($name) $track_taken "the table 'Metal $level RESOVER 0'"]
     # the rules give kohm and pF per um of one side, the liberty kohm and fF
     set capacitance [expr {2000.0 * $side}]
+    if {[info exists measured_capacitance($name)]} {
+        set capacitance $measured_capacitance($name)
+    }
     if {$resistance <= 0 || $capacitance <= 0} {
         fail "the extraction rules give $name no positive resistance and capacitance"
     }
