@@ -10,8 +10,6 @@ read_db $::env(ECO_DB)
 source flow/scripts/names.tcl
 source $::kit(rc)
 set_dont_use $::kit(dont_use)
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_FLOW_SDC)
 source flow/scripts/eco_slew.tcl
 source flow/scripts/eco_swap.tcl
 set round $::env(ECO_ROUND)
@@ -26,6 +24,12 @@ estimate_parasitics -placement
 foreach corner $::kit_corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The SDC takes as reference pin of the port budgets the register nearest the mean clock
+# arrival when it is read, so it comes after the SPEF, as in sign-off. Read before any
+# parasitics, release-4's ECO took a reference register clocked 6.8 ps earlier than sign-off's and read -0.28 ps where sign-off read -7.06.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_FLOW_SDC)
 
 set block [ord::get_db_block]
 
