@@ -27,41 +27,76 @@ proc eco_hold_nets {block {windows {}}} {
       continue
     }
     set wire [$net getWire]
+    set patches 0
 
     # segments and vias
     set shapes {}
-    set in_window 0
     $itr begin $wire
     while {[$itr getNextPath $path]} {
       while {[$itr getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        foreach window $windows {
-          lassign $window wx0 wy0 wx1 wy1
-          if {[lindex $box 2] >= $wx0 && [lindex $box 0] <= $wx1 && [lindex $box 3] >= $wy0 && [lindex $box 1] <= $wy1} {
-            set in_window 1
-            break
-          }
-        }
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          lappend shapes [concat via $via [$shape getViaXY]]
+          lappend shapes [list via $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] {*}[$shape getViaXY]]
         } else {
-          lappend shapes [concat rect [$shape getTechLayer] $box]
+          lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
+      }
+    }
+
+    # patches
+    # The path iterator leaves them out and the decoder's rectangle can't be read from Tcl,
+    # so the corners come from the wire's own entries: an opcode of 14 (a patch) and three
+    # operands after it hold its corners relative to the point where the decoder stands.
+    # Unseen, they let rerouted nets break corner and end-of-line spacing to them
+    # (release-4: 64 routing and 21 DRC markers at sign-off).
+    set entry 0
+    set length [$wire length]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $odb::dbWireDecoder_RECT} {
+        continue
+      }
+      while {$entry < $length && ([$wire getOpcode $entry] & 31) != 14} {
+        incr entry
+      }
+      if {$entry + 3 >= $length} {
+        utl::error FLW 64 "eco: a patch of [$net getName] not found among its wire's entries"
+      }
+      lassign [$decoder getPoint] x y
+      lappend shapes [list rect [$decoder getLayer] [expr {$x + [$wire getData $entry]}] \
+        [expr {$y + [$wire getData [expr {$entry + 1}]]}] [expr {$x + [$wire getData [expr {$entry + 2}]]}] \
+        [expr {$y + [$wire getData [expr {$entry + 3}]]}]]
+      incr entry 4
+      incr patches
+    }
+
+    set in_window 0
+    foreach item [expr {[llength $windows] ? $shapes : {}}] {
+      lassign [lrange $item 2 5] x0 y0 x1 y1
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+          set in_window 1
+          break
+        }
+      }
+      if {$in_window} {
+        break
       }
     }
     if {$in_window} {
       incr ::eco_window_free
       continue
     }
+    incr ::eco_patches $patches
     set swire [odb::dbSWire_create $net ROUTED]
     foreach item $shapes {
       if {[lindex $item 0] eq "via"} {
-        lassign $item kind via x y
+        lassign $item kind via x0 y0 x1 y1 x y
         odb::dbSBox_create $swire $via $x $y NONE
       } else {
         lassign $item kind layer x0 y0 x1 y1
@@ -69,13 +104,6 @@ proc eco_hold_nets {block {windows {}}} {
       }
     }
 
-    # patches, which the path iterator leaves out
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_RECT} {
-        incr ::eco_patches
-      }
-    }
     # the router checks the guides of every net, so they wait aside
     # The box is kept as numbers, because the rectangle that getBox returns goes with the guide.
     set guides {}
@@ -146,7 +174,7 @@ proc eco_violation_windows {block drc_file reach} {
 # Returns the number of violations, -1 where the router stopped on DRT-1231.
 proc eco_route_attempt {block drc_file iterations {windows {}}} {
   set held [eco_hold_nets $block $windows]
-  puts "eco: [llength $held] routed nets held, $::eco_patches patches of theirs not copied, $::eco_window_free nets near the last violations left free to move"
+  puts "eco: [llength $held] routed nets held with $::eco_patches patches, $::eco_window_free nets near the last violations left free to move"
   file delete $drc_file
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]
