@@ -6,6 +6,10 @@ PNR_THREADS := 4
 ROUTE_THREADS := 8
 # detailed routing alone takes most of the machine
 DRT_THREADS := 12
+# The ECO's thread count can be given apart, in the environment, so that the ECO can be run
+# again on a routed block without routing it again; on make's command line it would
+# change synthesis's stamp too.
+ECO_THREADS ?= $(DRT_THREADS)
 
 PNR_KIT = $(addprefix $(KIT_DIR)/,kit.mk setup.tcl tech.tcl cells.tcl rc.tcl tracks.tcl) $(BLOCK_DIR)/block.mk $(BLOCK_TCL)
 PNR_SDC := $(BLOCK_FLOW_SDC_FILES)
@@ -85,10 +89,10 @@ $(PNR_DIR)/5_2_route.spef: $(PNR_DIR)/.extract_inputs
 	$(call pnr_stage,flow/scripts/extract.tcl,$(PNR_DIR)/5_2_extract.log,$(ROUTE_THREADS))
 
 $(PNR_DIR)/.eco_inputs: FORCE $(PNR_DIR)/5_2_route.spef
-	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(DRT_THREADS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/names.tcl $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.spef $(PNR_KIT) $(PNR_SDC),$(ECO_THREADS))
 
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/.eco_inputs
-	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(DRT_THREADS))
+	$(call pnr_stage,flow/scripts/eco.tcl,$(PNR_DIR)/5_3_eco.log,$(ECO_THREADS))
 
 $(PNR_DIR)/.finish_inputs: FORCE $(PNR_DIR)/5_3_eco.odb
 	$(call stamp,flow/scripts/finish.tcl $(PNR_DIR)/5_3_eco.odb $(PNR_KIT) $(PNR_SDC),$(ROUTE_THREADS))
