@@ -12,6 +12,8 @@
 # first attempt freed (DRT-0218, eco-2, three runs), and a database can't be read
 # twice in one session, hence a session for each step. A session past the last round
 # (or one whose block already holds the acceptance figures) only reports.
+# The stage fails unless the figures that its last round reads on the extracted block
+# hold the acceptance figures, also where that round found no cell to change.
 set rounds 3
 set attempts 6
 set iterations 8
@@ -19,6 +21,19 @@ set reach 0.0
 set threads [ord::thread_count]
 set openroad [info nameofexecutable]
 set dir build/pnr
+set db $dir/5_2_route.odb
+set spef $dir/5_2_route.spef
+
+# another start, to judge a given block: ECO_FROM_DB, ECO_FROM_SPEF, ECO_DIR and ECO_ROUNDS
+# (0 only reports)
+if {[info exists ::env(ECO_FROM_DB)]} {
+  set db $::env(ECO_FROM_DB)
+  set spef $::env(ECO_FROM_SPEF)
+  set dir $::env(ECO_DIR)
+}
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
 
 # runs SCRIPT in a session of THREADS threads with the environment ENV, logs to LOG,
 # prints the session's own "eco:" lines and returns the status dict that it writes
@@ -48,8 +63,6 @@ proc eco_session {script log status env} {
   return $result
 }
 
-set db $dir/5_2_route.odb
-set spef $dir/5_2_route.spef
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   puts "eco: round $round on $db"
   set placed $dir/5_3_eco_placed$round.odb
@@ -102,6 +115,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set spef $round_spef
 }
 
-puts [format "eco: %s after %d rounds, setup %.2f ps, hold %.2f ps, %d slew violations on the extracted block" \
-  $state [expr {$round - 1}] [dict get $result setup] [dict get $result hold] [dict get $result slew]]
+set closing [format "%s after %d rounds, extracted setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
+  $state [expr {$round - 1}] [dict get $result setup] [dict get $result hold] [dict get $result slew] \
+  [dict get $result cap]]
+puts "eco: $closing"
+if {![dict get $result accepted]} {
+  utl::error FLW 63 "eco: $db misses the acceptance figures: $closing"
+}
 file copy -force $db $dir/5_3_eco.odb

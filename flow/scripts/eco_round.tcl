@@ -27,7 +27,8 @@ foreach corner $::kit_corners {
 
 # The SDC takes as reference pin of the port budgets the register nearest the mean clock
 # arrival when it is read, so it comes after the SPEF, as in sign-off. Read before any
-# parasitics, release-4's ECO took a reference register clocked 6.8 ps earlier than sign-off's and read -0.28 ps where sign-off read -7.06.
+# parasitics, release-4's ECO took a register clocked 6.8 ps earlier than sign-off's
+# and read -0.28 ps where sign-off read -7.06.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_FLOW_SDC)
 
@@ -84,28 +85,29 @@ proc cap_violations {} {
   return [regexp -all {VIOLATED} $report]
 }
 
+# The status carries the figures read on the extracted block, before any change, since
+# only those stand for what sign-off will read.
+set setup [worst_slack max]
+set hold [worst_slack min]
+set slew [llength [eco_slew_pins 0]]
+set cap [cap_violations]
+set accepted [expr {$setup >= $setup_accept && $hold >= $hold_accept && $slew == 0 && $cap == 0}]
+puts [format "eco: round %d reads setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" $round \
+  $setup $hold $slew $cap]
+
 proc write_status {state} {
   set out [open $::env(ECO_STATUS) w]
-  puts $out [list state $state setup [worst_slack max] hold [worst_slack min] slew [llength [eco_slew_pins 0]] \
-    cap [cap_violations]]
+  puts $out [list state $state setup $::setup hold $::hold slew $::slew cap $::cap accepted $::accepted \
+    repaired_setup [worst_slack max] repaired_hold [worst_slack min]]
   close $out
 }
 
-set setup [worst_slack max]
-set hold [worst_slack min]
-set slew_pins [eco_slew_pins 0]
-puts [format "eco: round %d reads setup %.2f ps, hold %.2f ps, %d slew violations" $round $setup $hold \
-  [llength $slew_pins]]
-if {$round > 1 && $setup >= $setup_accept && $hold >= $hold_accept && [llength $slew_pins] == 0 && \
-    [cap_violations] == 0} {
+if {$round > 1 && $accepted} {
   puts "eco: the extracted block holds the acceptance figures"
   write_status accepted
   exit
 }
 if {$round > $rounds} {
-  if {$setup < $setup_accept || $hold < $hold_accept} {
-    puts "eco: the extracted block misses the acceptance figures, which sign-off will show"
-  }
   write_status ended
   exit
 }
