@@ -29,7 +29,7 @@ report_tns -min
 # repair
 # the margins cover the step from global routing to extraction (correlation record)
 set setup_margin 50
-set hold_margin 10
+set hold_margin 12
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use $::kit(setup_cells)
