@@ -309,3 +309,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 64 routing and 21 DRC spacing markers on ECO-rerouted nets
      - 7,325 um2 (sign-off)
      - `release-4.rst`
+   * - eco-4
+     - 7dfd1be (flow of 724996c); release-4's routed database and SPEF
+     - ECO round 1, route attempt 4 of 6; stopped
+     - -22.48 extracted before the ECO, -15.80 after swaps, +0.90 after repair (placement estimate); release-4's ECO result reads -7.06 once the SDC follows the SPEF
+     - \-
+     - +8.02
+     - \-
+     - 4 router violations after attempt 3; sign-off's routing check on it: 118 corner-spacing markers, no end-of-line marker
+     - \-
+     - `eco-4.rst`
