@@ -51,8 +51,8 @@ proc eco_hold_nets {block {windows {}}} {
     # The path iterator leaves them out and the decoder's rectangle can't be read from Tcl,
     # so the corners come from the wire's own entries: an opcode of 14 (a patch) and three
     # operands after it hold its corners relative to the point where the decoder stands.
-    # Unseen, they let rerouted nets break corner and end-of-line spacing to them
-    # (release-4: 64 routing and 21 DRC markers at sign-off).
+    # Unseen, they let rerouted nets break end-of-line spacing to them (release-4: all 14
+    # end-of-line markers at sign-off lay at a held net's patch; eco-4: none left).
     set entry 0
     set length [$wire length]
     $decoder begin $wire
