@@ -80,7 +80,7 @@ expect() {
   fi
 }
 
-for file in "$pnr/3_scan.odb" "$pnr/scan_chains.txt" "$pnr/6_final.odb" "$pnr/5_1_grt_func.rpt" \
+for file in "$pnr/3_scan.odb" "$pnr/scan_chains.txt" "$pnr/5_2_route.odb" "$pnr/5_2_route.spef" "$pnr/6_final.odb" "$pnr/5_1_grt_func.rpt" \
     "$reports/report.json" "$handoff/bac.lef" "$handoff/bac_func_ss.sdc" "$kit/tech.tcl" "$kit/rc.tcl"; do
   if [ ! -f "$file" ]; then
     echo "NEGATIVE FAIL: $file is missing, so the cases cannot be derived"
@@ -170,6 +170,19 @@ expect readback_eport_index register_readback.sh "rtl: egress port limit 21 deco
   '^READBACK mismatch at 0x1154: ' \
   '^READBACK FAIL(: 1 of [0-9]+ registers read back wrong)?$' \
   env READBACK_DIR="$work/readback_eport_index/simulation" tests/register_readback.sh "$work/readback_eport_index/rtl"
+
+# eco acceptance
+# The routed block before the ECO with every capacitance doubled misses the acceptance
+# figures, and the ECO stage with no round to run must stop on them.
+derive eco_acceptance awk -v scale=2 -v output="$work/eco_acceptance/5_2_route.spef" -f tests/cases/spef_scale.awk \
+  "$pnr/5_2_route.spef"
+mkdir -p "$work/eco_acceptance/eco"
+expect eco_acceptance eco.tcl "spef: every capacitance of the routed block doubled" \
+  '^\[ERROR FLW-0063\] eco: .* misses the acceptance figures: ended after 0 rounds, extracted setup -[0-9.]+ ps' \
+  '^Error: eco\.tcl, [0-9]+ FLW-0063$' \
+  env ECO_FROM_DB="$pnr/5_2_route.odb" ECO_FROM_SPEF="$work/eco_acceptance/5_2_route.spef" \
+    ECO_DIR="$work/eco_acceptance/eco" ECO_ROUNDS=0 "$openroad" -no_init -no_splash -threads "$threads" \
+    -exit flow/scripts/eco.tcl
 
 # floorplan and scan targets on the placed database
 floorplan() {
