@@ -2,7 +2,7 @@
 Design review: saddleback-bac
 =============================
 
-The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, rows S1 onward from the cases worked while the specification was written, rows C1 to C6 from the closure of the layout after the first complete sign-off run (signoff-2), and row C7 from the correlation of release 1.0. The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
+The plan of the block was worked through concrete cases before design work, and each fault that could be shown with a failing case was fixed in the plan, which is now the document "Specification: saddleback-bac". Rows R1 to R10 come from the first review of the plan, rows a to f from its second review, rows S1 onward from the cases worked while the specification was written, rows C1 to C6 from the closure of the layout after the first complete sign-off run (signoff-2), row C7 from the correlation of release 1.0, and rows R11 to R13 from the review of the plan for release 1.1. The last column names the testbench test (``test=NAME``) or the run that covers each row. Their results are kept in the run table, not here.
 
 .. list-table::
    :header-rows: 1
@@ -168,4 +168,18 @@ The plan of the block was worked through concrete cases before design work, and 
      - Medium
      - The correlation check measures the shares (commit 724996c; the known cases of ``tests/probes/rc_cases.tcl`` agree with the rules' tables within 0.03%). An estimate from the shares of route-2 and release-3 (commit 724996c) met every layer within 7.4% on a new layout, but that run failed sign-off in its ECO, so the generator is release 1.0's again (commit 9916c8e) and the miss stays open under the row ``correlation_layer_c`` of ``signoff/pending``.
      - release-3's final database with the check of 724996c (M7 +15.2%, a miss); release-4 (every layer within 7.4%; sign-off failed: setup -7.1 ps, 64 routing and 21 DRC spacing markers on ECO-rerouted nets)
-
+   * - R11
+     - The plan for release 1.1 took "1,927 of 1,928 global-route endpoints under 50 ps are reset paths" from place-5, a placement that was never routed. On route-3, release-3 and release-4 the worst class before the ECO is the port-limit and XOFF reads behind register selects of up to 906 loads (-22.5 to -33.3 ps extracted), which a change to the reset does not touch.
+     - Medium
+     - The setup endpoints under 30 ps were counted by class on release-3's and release-4's routed databases, before the ECO and at sign-off (``tests/probes/census.tcl``, record ``release-5.rst``). The reset paths into the configuration registers held 1,128 and 1,818 of them and the worst sign-off path of both runs; the reads were the worst class before the ECO. After the change the reads stay the worst class at global route.
+     - grt-4 (the reads at +48.0 ps, worst; no reset path of the configuration registers among the 20 worst); release-5
+   * - R12
+     - The die is sized from the netlist at 52% and had about 37 um2 of cell area left below the outline goal's 21,460 um2, so copies of ``rst_n`` with a data mask for each group would leave the outline.
+     - Medium
+     - Nine copies, eight of 16 port limits each and one for the pool sizes, with no new gate: each copy drives the mask gates that its registers already had (one for each flop, 2,660 in all) and their clock-gate enables. One shared mask, as planned, removed 2,640 gates and gave a die of 20,673 um2, below the goal, in which macro column I1 no longer fit. The die was checked against the goal before the change landed: 119.232 x 178.848 um (21,324 um2).
+     - grt-4 (floorplan 51.95%); ``tests/check_floorplan.tcl`` in CI; release-5
+   * - R13
+     - On release-4 the ECO's last extraction read -0.28 ps and sign-off -7.06 ps on the same database, and the stage passed. A gate at 0 ps would pass a block that sign-off fails by about 6 ps, four hours later.
+     - High
+     - The difference was traced to the order in which the ECO's session read its inputs: the port budgets take the register nearest the mean clock arrival as reference when the SDC is read, and the ECO read the SDC before the SPEF, so it took a register clocked 6.8 ps earlier than sign-off's. The SDC now follows the SPEF, and release-4's ECO result reads -7.06 ps as sign-off does. The stage fails (FLW-63) when its last extraction misses the acceptance figures, also after a round that changed no cell, and prints the extracted figures. The acceptance figures are release 1.0's sign-off slacks (setup +1.0 ps, hold +7.9 ps at FF). The held nets' router patches are now fixed shapes to the ECO's route, which removed the end-of-line faults, but the router still does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (eco-4). That part stays open.
+     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5

@@ -319,3 +319,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 4 router violations after attempt 3; sign-off's routing check on it: 118 corner-spacing markers, no end-of-line marker
      - \-
      - `eco-4.rst`
+   * - grt-4
+     - 8cc09fa (configuration registers reset from copies of ``rst_n``); flow of 3fc60a4, global-route hold margin of e1ccfdc
+     - global route
+     - +37.9 at placement, +48.0 at global route (func); the port-limit reads are the worst class; no reset path of the configuration registers is among the 20 worst, and the release FIFO's clock-gate enables, which keep ``rst_n``, follow at +48.7
+     - 0
+     - +12.0 (global route, SS and FF; +10.2 with the 10 ps margin)
+     - 0
+     - \-
+     - 7,462 um2 (global route)
+     - `release-5.rst`
