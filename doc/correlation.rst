@@ -612,6 +612,8 @@ The margin of a stage must cover how much more slack its own timing shows than s
 
 On release-4, built with the measured estimate of commit 724996c, the same comparison (``make stage-margins``, its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +12.03 ps, global route +2.27 ps, extracted -22.48 ps; 13,680 endpoints in all three views) gave at register and port setup endpoints +23.0 mean, +32.7 at the 95th percentile and +118.5 largest for the placement estimate, and +7.6, +16.4 and +100.7 for global route; at macro inputs +30.2, +94.5 and +111.3, and -6.0, +55.7 and +74.5; hold within +1.5 ps at the 95th percentile. The lower estimate makes placement more optimistic than a 30 ps margin covers at the 95th percentile, so with that estimate (commit 724996c, again the flow's from release 1.1) placement and the clock tree repair to 35 ps. The global-route margin of 50 ps covers its 95th percentile of 16.4 ps and stays.
 
+On release-5, whose RTL resets the configuration registers from copies of ``rst_n`` and whose placement and clock tree repaired to 35 ps, the same comparison (its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +44.78 ps, global route +48.02 ps, extracted -13.01 ps; 13,698 endpoints in all three views) gave at the 142 register and port setup endpoints under 100 ps +26.7 ps mean, +46.1 ps at the 95th percentile and +66.7 ps largest for the placement estimate, and +15.6, +29.3 and +68.1 ps for global route; hold at register endpoints +0.4 ps mean and +1.6 ps at the 95th percentile, but +19.4 ps largest, and the worst hold slack fell from +12.01 ps at global route to +5.98 ps. The placement margin of 35 ps does not cover that 95th percentile, and global route stood 61.0 ps from the extracted block, on the read of ``r_xoff`` behind the register-select chain. The margins were not changed after this run, since no further run followed it.
+
 The largest setup differences of both estimates lie on the chains of `Route-3: the chains on the register selects`_, and the largest hold differences on scan inputs timed with ``scan_en`` at 0, which keep at least 14.8 ps of hold slack after extraction. On route-1 the same comparison, replayed by hand, gave +30.9 ps mean and +94.5 ps largest for the placement estimate and +20.5 ps and +52.8 ps for global route at register setup endpoints.
 
 With the first generator the global-route setup figures for registers were +35.9 mean and +81.4 largest, and the placement estimate's +46.4 and +129.4.

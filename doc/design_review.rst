@@ -172,14 +172,14 @@ The plan of the block was worked through concrete cases before design work, and 
      - The plan for release 1.1 took "1,927 of 1,928 global-route endpoints under 50 ps are reset paths" from place-5, a placement that was never routed. On route-3, release-3 and release-4 the worst class before the ECO is the port-limit and XOFF reads behind register selects of up to 906 loads (-22.5 to -33.3 ps extracted), which a change to the reset does not touch.
      - Medium
      - The setup endpoints under 30 ps were counted by class on release-3's and release-4's routed databases, before the ECO and at sign-off (``tests/probes/census.tcl``, record ``release-5.rst``). The reset paths into the configuration registers held 1,128 and 1,818 of them and the worst sign-off path of both runs; the reads were the worst class before the ECO. After the change the reads stay the worst class at global route.
-     - grt-4 (the reads at +48.0 ps, worst; no reset path of the configuration registers among the 20 worst); release-5
+     - grt-4 (the reads at +48.0 ps, worst; no reset path of the configuration registers among the 20 worst); release-5 before the ECO: 15 endpoints under 30 ps (release-3 1,168, release-4 1,865), none a reset path into the configuration registers, the reads the worst class (-13.0 ps, repaired by 17 swaps to +21.1 ps). The run failed in the ECO's hold repair, so there is no sign-off census
    * - R12
      - The die is sized from the netlist at 52% and had about 37 um2 of cell area left below the outline goal's 21,460 um2, so copies of ``rst_n`` with a data mask for each group would leave the outline.
      - Medium
      - Nine copies, eight of 16 port limits each and one for the pool sizes, with no new gate: each copy drives the mask gates that its registers already had (one for each flop, 2,660 in all) and their clock-gate enables. One shared mask, as planned, removed 2,640 gates and gave a die of 20,673 um2, below the goal, in which macro column I1 no longer fit. The die was checked against the goal before the change landed: 119.232 x 178.848 um (21,324 um2).
-     - grt-4 (floorplan 51.95%); ``tests/check_floorplan.tcl`` in CI; release-5
+     - grt-4 and release-5 (floorplan 51.95%); ``tests/check_floorplan.tcl`` in CI
    * - R13
      - On release-4 the ECO's last extraction read -0.28 ps and sign-off -7.06 ps on the same database, and the stage passed. A gate at 0 ps would pass a block that sign-off fails by about 6 ps, four hours later.
      - High
      - The difference was traced to the order in which the ECO's session read its inputs: the port budgets take the register nearest the mean clock arrival as reference when the SDC is read, and the ECO read the SDC before the SPEF, so it took a register clocked 6.8 ps earlier than sign-off's. The SDC now follows the SPEF, and release-4's ECO result reads -7.06 ps as sign-off does. The stage fails (FLW-63) when its last extraction misses the acceptance figures, also after a round that changed no cell, and prints the extracted figures. The acceptance figures are release 1.0's sign-off slacks (setup +1.0 ps, hold +7.9 ps at FF). The held nets' router patches are now fixed shapes to the ECO's route, which removed the end-of-line faults, but the router still does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (eco-4). That part stays open.
-     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5
+     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5, whose ECO read the extracted block with the SDC after the SPEF and stopped when its hold repair could not be legalised (DPL-0036), before sign-off

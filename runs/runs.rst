@@ -329,3 +329,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 7,462 um2 (global route)
      - `release-5.rst`
+   * - release-5
+     - 8cc09fa (flow of 1fa89ca: configuration reset copies, measured layer estimate, ECO acceptance)
+     - ECO (failed: DPL-0036 on a hold buffer)
+     - +48.0 at global route, -13.0 extracted before the ECO, +21.1 after 17 swaps to SLVT
+     - 0 after the swaps
+     - +12.0 at global route, +6.1 extracted before the ECO (below the acceptance of 7.9)
+     - 0
+     - \-
+     - 7,462 um2 (global route)
+     - `release-5.rst`
