@@ -182,4 +182,4 @@ The plan of the block was worked through concrete cases before design work, and 
      - On release-4 the ECO's last extraction read -0.28 ps and sign-off -7.06 ps on the same database, and the stage passed. A gate at 0 ps would pass a block that sign-off fails by about 6 ps, four hours later.
      - High
      - The difference was traced to the order in which the ECO's session read its inputs: the port budgets take the register nearest the mean clock arrival as reference when the SDC is read, and the ECO read the SDC before the SPEF, so it took a register clocked 6.8 ps earlier than sign-off's. The SDC now follows the SPEF, and release-4's ECO result reads -7.06 ps as sign-off does. The stage fails (FLW-63) when its last extraction misses the acceptance figures, also after a round that changed no cell, and prints the extracted figures. The acceptance figures are release 1.0's sign-off slacks (setup +1.0 ps, hold +7.9 ps at FF). The held nets' router patches are now fixed shapes to the ECO's route, which removed the end-of-line faults, but the router still does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (eco-4). That part stays open.
-     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5, whose ECO read the extracted block with the SDC after the SPEF and stopped when its hold repair could not be legalised (DPL-0036), before sign-off
+     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5, whose ECO read the extracted block with the SDC after the SPEF and stopped when its hold repair could not be legalised (DPL-0036), before sign-off; eco-5 (release-5's routed block, release 1.0's hold acceptance), whose ECO read +21.92 ps setup and +6.06 ps hold and sign-off the same, with routing and DRC clean after a 4-net reroute

@@ -219,7 +219,21 @@ The 61 ps between global route and extraction lie on the path above: the read of
 
 The placement margin of 35 ps, set from release-4's 95th percentile of 32.7 ps, does not cover this run's 95th percentile of 46.1 ps. The percentile is now taken over 142 register and port endpoints under 100 ps after extraction; which paths make up its tail was not traced. The global-route margin of 50 ps covers its 95th percentile (29.3 ps) but not the chain endpoint. Hold at global route read 6 ps more than extraction at the worst endpoint, where the 95th percentile was within 1.6 ps.
 
+Trial: the ECO with release 1.0's hold acceptance (eco-5)
+=========================================================
+
+To learn what the rest of the flow would have given, the ECO stage was run again on the candidate's routed block in its own build folder, with the hold acceptance and repair margin of release 1.0 (5 ps and 6 ps, a local commit on top of 1fa89ca that was not merged), then ``make finish`` and ``signoff run signoff/bac.toml -j 12`` without ``--record``. It is not a release run: it is not a clean run from a fresh clone, and it gives away hold margin.
+
+.. code-block:: text
+
+  eco: round 2 reads setup 21.92 ps, hold 6.06 ps, 0 slew and 0 capacitance violations
+  eco: accepted after 1 rounds, extracted setup 21.92 ps, hold 6.06 ps, 0 slew and 0 capacitance violations
+  SIGNOFF FAIL bac (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+          fail wire_length_um: 5.041e+05, recorded as 5.1824e+05 (within 1.04e+04)
+
+The ECO swapped 17 cells, split two slew loads and rerouted 4 nets to 0 violations in one attempt, and its extraction read what sign-off read: +21.92 ps setup at SS and +6.06 ps hold at FF. Every check of sign-off passed, routing and DRC among them (``release-5.png`` is this trial's final database, reduced from ``6_final.png`` of the flow), except ``record``, which compares the figures with release-3's row in ``runs/signoff.csv`` and failed on wire length (504,100 um against 518,240 um), as any other layout would without ``--record``. Setup is +21.9 ps against release-3's +0.86 ps. Hold at FF is +6.06 ps against release-3's +7.89 ps, so the result gives away 1.8 ps of hold. The worst hold path is a scan link, ``egress_use[60]`` QN straight to ``pool_size[43]`` SI, whose capture clock comes 14 ps after the launch clock through a different clock gate; the next, +8.9 ps, is another link between configuration registers. Power is 140.7 mW at TT and the static drop 0.99%. Cell area is 7,319.2 um2 and the die 21,324 um2.
+
 Not checked
 ===========
 
-Sign-off, ``make handoff``, ``make check-views`` and ``make check-negative`` did not run, since the run stopped in the ECO. ``tests/check_correlation.tcl`` did not run, so the layer capacitance of the measured estimate was not measured on this layout. ``runs/signoff.csv`` keeps release-3's row.
+Sign-off, ``make handoff``, ``make check-views`` and ``make check-negative`` did not run on the candidate, since it stopped in the ECO; sign-off ran only on the trial above. The new planted cases of ``tests/negative.sh`` (reset window, register read-back, ECO acceptance) were each run alone and failed as planted; the full ``make check-negative`` did not run. ``tests/check_correlation.tcl`` did not run, so the layer capacitance of the measured estimate was not measured on this layout. ``runs/signoff.csv`` keeps release-3's row.

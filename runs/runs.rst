@@ -339,3 +339,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - \-
      - 7,462 um2 (global route)
      - `release-5.rst`
+   * - eco-5
+     - 8cc09fa; release-5's routed database, ECO hold acceptance of release 1.0 (5 ps)
+     - sign-off without ``--record`` (failed only ``record``, on wire length against release-3's row)
+     - +21.9 (sign-off, func SS); -13.0 extracted before the ECO
+     - 0
+     - +6.1 (sign-off, FF), below release-3's +7.9
+     - 0
+     - 0 (routing and DRC passed)
+     - 7,319 um2 (sign-off)
+     - `release-5.rst`
