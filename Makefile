@@ -24,7 +24,7 @@ $(error BLOCK_DIR must name one block folder, not '$(BLOCK_DIR)')
 endif
 include $(BLOCK_DIR)/block.mk
 BLOCK_TCL := $(BLOCK_DIR)/block.tcl
-export BLOCK_NAME BLOCK_TCL BLOCK_KEEP_REGISTERS BLOCK_MACROS BLOCK_SYNTH_PERIOD_PS BLOCK_FLOW_SDC BLOCK_MODES \
+export BLOCK_NAME BLOCK_TCL BLOCK_KEEP_REGISTERS BLOCK_MACROS BLOCK_RC_CALIBRATION BLOCK_SYNTH_PERIOD_PS BLOCK_FLOW_SDC BLOCK_MODES \
     $(addprefix BLOCK_SDC_,$(BLOCK_MODES))
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -53,8 +53,8 @@ rtl_files = $(call design_field,["files"])
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-KIT_INPUTS := flow/kit/kit.tcl $(wildcard $(addprefix $(PLATFORM_DIR)/, \
-    config.mk setRC.tcl openRoad/make_tracks.tcl openRoad/tapcell.tcl \
+KIT_INPUTS := flow/kit/kit.tcl $(BLOCK_RC_CALIBRATION) $(wildcard $(addprefix $(PLATFORM_DIR)/, \
+    config.mk setRC.tcl rcx_patterns.rules openRoad/make_tracks.tcl openRoad/tapcell.tcl \
     lef/asap7_tech_*.lef lef/asap7sc7p5t_28_L_*.lef lef/asap7sc7p5t_28_SL_*.lef \
     $(BLOCK_MACROS:%=lef/%.lef) $(BLOCK_MACROS:%=lib/NLDM/%.lib) \
     lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib* lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*))
@@ -166,7 +166,7 @@ check-floorplan: ci-place
 # It builds no stage, so the databases, views and sign-off reports must be in place.
 check-negative:
 	PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) KIT_DIR=$(KIT_DIR) \
-	    OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/negative.sh
+	    FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/negative.sh
 
 clean:
 	rm -rf build/* build/.[!.]*

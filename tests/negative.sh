@@ -5,6 +5,7 @@ pnr=${PNR_DIR:-build/pnr}
 handoff=${HANDOFF_DIR:-build/handoff}
 reports=${SIGNOFF_REPORTS:-build/signoff/bac}
 kit=${KIT_DIR:-build/kit}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
 work=${NEGATIVE_DIR:-build/negative}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON:-python3}
@@ -183,6 +184,20 @@ expect eco_acceptance eco.tcl "spef: every capacitance of the routed block doubl
   env ECO_FROM_DB="$pnr/5_2_route.odb" ECO_FROM_SPEF="$work/eco_acceptance/5_2_route.spef" \
     ECO_DIR="$work/eco_acceptance/eco" ECO_ROUNDS=0 "$openroad" -no_init -no_splash -threads "$threads" \
     -exit flow/scripts/eco.tcl
+
+# kit generator
+# A kit whose extraction rules give M4 10% more capacitance: a copy of the platform in which
+# every entry but the rules is a link to the installed one. The generator must not restate the
+# block's measured M4 figure for rules that it was not measured against.
+derive kit_rules mkdir -p "$work/kit_rules/flow/platforms/asap7"
+for entry in "$flow_home"/platforms/asap7/*; do
+  [ "$(basename "$entry")" = rcx_patterns.rules ] || derive kit_rules ln -s "$entry" "$work/kit_rules/flow/platforms/asap7/"
+done
+derive kit_rules awk -v level=4 -v scale=1.1 -v output="$work/kit_rules/flow/platforms/asap7/rcx_patterns.rules" \
+  -f tests/cases/rules_scale.awk "$flow_home/platforms/asap7/rcx_patterns.rules"
+expect kit_rules kit.tcl "rules: M4 capacitance tables 10% higher" \
+  "^kit: the kit's extraction rules for M4 \\(checksum [0-9a-f]{8}, estimate 0\\.2[0-9]+ fF/um\\) differ from those that the block's calibration" '' \
+  env FLOW_HOME="$work/kit_rules/flow" tclsh flow/kit/kit.tcl "$work/kit_rules/kit"
 
 # floorplan and scan targets on the placed database
 floorplan() {

@@ -9,6 +9,10 @@ BLOCK_TOP_PARAMETERS := $(if $(SERVICE_POOLS),SERVICE_POOLS $(SERVICE_POOLS))
 # macros of the kit that the rtl instantiates
 BLOCK_MACROS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32
 
+# measured capacitance of the signal layers, which the kit generator takes in place of its
+# estimate from the extraction rules while the kit's rules are those it was measured against
+BLOCK_RC_CALIBRATION := $(BLOCK_DIR)/rc_calibration.tcl
+
 # registers that synthesis keeps apart: the initialiser's ready flop and its copies,
 # one for each memory engine, and the copies of rst_n for the configuration registers
 BLOCK_KEEP_REGISTERS := u_init.ready u_init.ready_copy u_registers.reset_copy

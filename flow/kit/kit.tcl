@@ -289,25 +289,51 @@ proc rules_table {level context layer_width} {
 # layer rc from the extraction rules
 # Each layer is taken at its default width, between wires on both neighbouring layers, and
 # its neighbours' spacing follows the track use of a routed block. Each track beside the wire
-# is taken with the probability below. That model serves M1, M8 and M9, which carry no signal
-# wire in this block.
+# is taken with the probability below.
 set track_taken 0.4
-# The signal layers M2 to M7 take the capacitance per um of drawn metal that the extractor gave
-# their signal wires on the two routed blocks of this design measured so far, route-2 and
-# release-3 (each routed database before its ECO), averaged. Each figure is the layer's share
-# of the extracted capacitance (tests/check_correlation.tcl, the same rules with that layer's
-# capacitance columns scaled), not a fit. The model above, which assumes wires on both
-# neighbouring layers all along, read 8 to 13% high on M4 and up to 15% high on M7 against them
-# (correlation record, "Capacitance per layer without a fit"). fF per um:
-#            route-2  release-3  mean
-#   M2       0.1780   0.1801     0.1791
-#   M3       0.1834   0.1870     0.1852
-#   M4       0.1845   0.1898     0.1872
-#   M5       0.1966   0.2035     0.2001
-#   M6       0.1917   0.1811     0.1864
-#   M7       0.1957   0.1759     0.1858
-array set measured_capacitance {M2 0.1791 M3 0.1852 M4 0.1872 M5 0.2001 M6 0.1864 M7 0.1858}
+
+# the capacitance tables of one level (every context but the resistance), as one checksum
+proc capacitance_checksum {level} {
+    global rules_rows
+    set text {}
+    foreach key [lsort [array names rules_rows]] {
+        if {[lindex $key 0] == $level && ![string match RES* [lindex $key 1]]} {
+            append text $key \n [join $rules_rows($key) \n] \n
+        }
+    }
+    if {$text eq ""} {
+        fail "the extraction rules have no capacitance table for level $level"
+    }
+    return [format %08x [zlib crc32 $text]]
+}
+
+# a block may state a measured capacitance for some layers (BLOCK_RC_CALIBRATION, a Tcl file
+# that sets rc_calibration to rows of layer, fF per um, the rules' estimate in fF per um and the
+# checksum of the layer's capacitance tables when it was measured). It stands only for the
+# rules that it was measured against: the generator stops when they differ.
+set calibration_path [expr {[info exists env(BLOCK_RC_CALIBRATION)] ? $env(BLOCK_RC_CALIBRATION) : ""}]
+array set calibration {}
+if {$calibration_path ne ""} {
+    if {![file readable $calibration_path]} {
+        fail "no block calibration at $calibration_path"
+    }
+    if {[catch {source $calibration_path} message]} {
+        fail "$calibration_path: $message"
+    }
+    if {![info exists rc_calibration] || [llength $rc_calibration] == 0 || [llength $rc_calibration] % 4} {
+        fail "$calibration_path sets no rc_calibration of rows: layer, capacitance, rules estimate, checksum"
+    }
+    foreach {name capacitance estimate checksum} $rc_calibration {
+        if {$name ni {M1 M2 M3 M4 M5 M6 M7 M8 M9} || ![string is double -strict $capacitance] || $capacitance <= 0 \
+            || ![string is double -strict $estimate] || ![regexp {^[0-9a-f]{8}$} $checksum] || [info exists calibration($name)]} {
+            fail "$calibration_path: row '$name $capacitance $estimate $checksum' is not a routing layer, once, with a positive capacitance, an estimate and an 8-digit checksum"
+        }
+        set calibration($name) [list $capacitance $estimate $checksum]
+    }
+}
+
 set rc_lines {}
+set rc_sources {}
 set top_level [llength $routing_layers]
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set level [expr {[lsearch -exact $routing_layers $name] + 1}]
@@ -327,8 +353,15 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set resistance [track_mean $resistance_rows 1 $pitch($name) $width($name) $track_taken "the table 'Metal $level RESOVER 0'"]
     # the rules give kohm and pF per um of one side, the liberty kohm and fF
     set capacitance [expr {2000.0 * $side}]
-    if {[info exists measured_capacitance($name)]} {
-        set capacitance $measured_capacitance($name)
+    set source "the extraction rules"
+    if {[info exists calibration($name)]} {
+        lassign $calibration($name) measured estimate checksum
+        set kit_checksum [capacitance_checksum $level]
+        if {$kit_checksum ne $checksum || abs($capacitance - $estimate) > 1e-5} {
+            fail "the kit's extraction rules for $name (checksum $kit_checksum, estimate [format %.5f $capacitance] fF/um) differ from those that the block's calibration in $calibration_path was measured against (checksum $checksum, estimate $estimate fF/um): measure the layer again on a routed block, or remove its row"
+        }
+        set source [format "the block's calibration, [expr {$measured >= $estimate ? "+" : ""}]%.1f%% from the rules' %.5f" [expr {100.0 * ($measured / $estimate - 1.0)}] $estimate]
+        set capacitance $measured
     }
     if {$resistance <= 0 || $capacitance <= 0} {
         fail "the extraction rules give $name no positive resistance and capacitance"
@@ -337,6 +370,7 @@ foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         lappend rc_lines "# m8 and m9 carry only the grid, but the drop analysis stops without their resistance (PSM-0021)"
     }
     lappend rc_lines [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E" $name $resistance $capacitance]
+    lappend rc_sources [format "kit: %s %.4f fF/um from %s, checksum %s" $name $capacitance $source [capacitance_checksum $level]]
 }
 foreach {unit pattern} {capacitance {capacitive_load_unit\s*\(1,\s*ff\)} resistance {pulling_resistance_unit\s*:\s*"1kohm"}} {
     if {![regexp $pattern $sequential]} {
@@ -463,4 +497,5 @@ write_lines $out/kit.mk [list \
     "KIT_CLOCK_GATE := $clock_gate" \
 ]
 
+puts [join $rc_sources \n]
 puts "kit: [llength $lib_cells] cells, [llength $barred] barred after synthesis, [llength $setup_cells] slvt cells for setup repair, written to $out"
