@@ -1,7 +1,7 @@
 # saddleback-bac, flat block on asap7
 kind = "block"
 kit = "asap7"
-cells = 92000
+cells = 46000
 
 [limits]
 ir_drop_pct = 2.5
