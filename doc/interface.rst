@@ -239,9 +239,9 @@ The number of wait cycles depends on the phase of the two clocks and on the slot
 
 A transfer gets ERROR and changes nothing when any of the following holds. An ERROR may follow wait cycles, as an OKAY does.
 
-#. ``ahb_hsize`` is not 3'b010, ``ahb_hburst`` is not SINGLE or ``ahb_haddr[1:0]`` is not zero.
+#. ``ahb_hsize`` is not 3'b010, ``ahb_hburst`` is not SINGLE or ``ahb_haddr[1:0]`` is not zero. Such a transfer takes no slot.
 #. The address is unmapped (see `Registers`_), or a write goes to a read-only register. Such a transfer still takes a slot, which changes nothing.
-#. The core is in reset or initialising when the transfer starts, or ``rst_n`` is asserted while it waits. The ready state reaches ``hclk`` through a two-flop synchroniser, so a transfer that starts within 10 ``clk`` cycles after initialisation ends may still get ERROR.
+#. The core is in reset or initialising when the transfer starts, or ``rst_n`` is asserted while it waits. A transfer that starts while the core is in reset or initialising takes no slot. The ready state reaches ``hclk`` through a two-flop synchroniser, so a transfer that starts within 10 ``clk`` cycles after initialisation ends may still get ERROR.
 #. A profile write names a pool at or above ``SERVICE_POOLS``, or changes the pool field while the entry's shared use is nonzero.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` and ``ahb_hrdata`` are 0, and no address phase is sampled.
@@ -249,7 +249,7 @@ While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` and ``ahb_hrdata
 Registers
 =========
 
-Every register is 32 bits. Bits not listed read 0 and ignore writes. The value after reset is the one after ``rst_n`` and initialisation. Reads return the state after the slot before the access slot. Every address that is not listed, counter field 3 and every pool index at or above ``SERVICE_POOLS`` are unmapped.
+Every register is 32 bits. Bits not listed read 0 and ignore writes. The value after reset is the one after ``rst_n`` and initialisation. Reads return the state after the slot before the access slot, except the status bits, which are given below their table. Every address that is not listed, counter field 3 and every pool index at or above ``SERVICE_POOLS`` are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +364,9 @@ Counter field f selects shared use (0), minimum use (1) or the watermark (2). A 
      - A release larger than the pool use that it credits.
    * - 4
      - pool size below use
-     - A use count above its pool size, checked in every cycle.
+     - A use count above its pool size.
 
-Bits 1 to 4 are sticky. Writing 1 clears a bit at edge 4 of the write's slot, and writing 0 leaves it. An event in the same cycle as the clear sets the bit again.
+Bits 1 to 4 are sticky. Writing 1 clears a bit at edge 4 of the write's slot, and writing 0 leaves it. An event in the same cycle as the clear sets the bit again. A discarded release sets bit 1 at the next edge, and bit 4 is set at edge 5 of every slot after which a use exceeds its size. A read returns the bits as they stand after edge 3 of its slot.
 
 Requests that meet
 ==================
@@ -418,7 +418,7 @@ Admissions, releases and register accesses meet only in the slot pipeline, and t
    * - AHB transfer started while the core is in reset or initialising.
      - ERROR.
    * - ``rst_n`` asserted in any cycle of a waiting transfer.
-     - ERROR, unless the core had performed the access and returned its acknowledge before the first ``clk`` edge with ``rst_n`` low. The transfer then ends OKAY with the data of the access. In both cases the reset and initialisation undo the effect of the access, so no effect survives.
+     - ERROR, unless the core had performed the access and returned its acknowledge before the first ``clk`` edge with ``rst_n`` low. The core returns the acknowledge at edge 5 of the access slot, or at edge 6 when a profile write lands at edge 5. The transfer then ends OKAY with the data of the access. In both cases the reset and initialisation undo the effect of the access, so no effect survives.
    * - AHB transfer in the first ``hclk`` cycle after ``rst_n`` ends.
      - ERROR, because the core initialises for 256 ``clk`` cycles (about 120 ``hclk`` cycles).
    * - ``hresetn`` asserted in any cycle of a waiting transfer.

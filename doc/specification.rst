@@ -494,7 +494,7 @@ The queue manager sends a release only while it holds a credit. The block keeps 
 Saturation and status
 =====================
 
-Every count saturates at zero instead of wrapping. A release larger than the use that it credits leaves that use at zero and sets the status bit "count saturated". A pool use that would fall below zero stays at zero and sets "pool use saturated". A free space that is clamped because a use exceeds its size sets "pool size below use". These bits and "release FIFO overflow" are sticky until software writes 1 to them. An event in the same cycle as the clearing write sets the bit again.
+Every count saturates at zero instead of wrapping. A release larger than the use that it credits leaves that use at zero and sets the status bit "count saturated". A pool use that would fall below zero stays at zero and sets "pool use saturated". A free space that is clamped because a use exceeds its size sets "pool size below use". These bits and "release FIFO overflow" are sticky until software writes 1 to them. The edges at which they are set, cleared and read are given in the document "Interface: saddleback-bac", section "Registers".
 
 Counts cannot overflow at the top. Shared uses are bounded by their pool sizes and port limits, minimum uses by their guarantees, and the headroom shared use by the limit of 1,023 cells in the headroom step. Watermarks of counter words saturate at 2^20 - 1, and a headroom watermark is at most 2,046.
 
@@ -574,7 +574,7 @@ Counter field f is 0 for shared use, 1 for minimum use and 2 for the watermark. 
 Access rules
 ------------
 
-Every register access takes one slot, chosen after admissions and before releases. A read in slot r returns the state after slot r-1, forwarded like any other slot. A write to a pool size or port limit loads at edge 4 of its slot, so slots r+1 and r+2 still use the old value and slot r+3 is the first to use the new one. A status write clears its bits at edge 4 of its slot. The bridge carries one transfer at a time, so two register slots are never in the pipeline together.
+Every register access that the bridge carries to the core takes one slot, chosen after admissions and before releases. A read in slot r returns the state after slot r-1, forwarded like any other slot. A write to a pool size or port limit loads at edge 4 of its slot, so slots r+1 and r+2 still use the old value and slot r+3 is the first to use the new one. A status write clears its bits at edge 4 of its slot. The bridge carries one transfer at a time, so two register slots are never in the pipeline together.
 
 The slave answers a transfer of the wrong size, burst or alignment, to an unmapped address or to a read-only register, a transfer while the core is in reset or initialising, and a refused profile write with the two-cycle ERROR response, and the transfer changes nothing. The exact conditions and response cycles are given in the document "Interface: saddleback-bac", section "AHB-Lite".
 
@@ -588,7 +588,7 @@ The profile macros have a single port, and every slot that is not idle reads the
 Register writes against traffic
 -------------------------------
 
-Pool sizes and port limits are read in stage R. A write in slot w loads at edge 4 of slot w, which slot w+3 reads first. Slots w+1 and w+2 decide with the old size or limit, so after a size write below the use, a pool can hold up to the charges of those two slots more than its new size. A port limit below the port's shared use refuses every later shared charge at that port.
+Pool sizes are read in stage R and port limits in stage A. A write in slot w loads at edge 4 of slot w, which slot w+3 reads first. Slots w+1 and w+2 decide with the old size or limit, so after a size write below the use, a pool can hold up to the charges of those two slots more than its new size. A port limit below the port's shared use refuses every later shared charge at that port.
 
 Clock-domain crossing
 =====================
@@ -708,7 +708,7 @@ The outline is fixed from the first synthesis by the same arithmetic. Hold buffe
 Columns
 -------
 
-The 18 macros stand in four columns east of a 15 um west band, stacked north to south, with their pins (all on M4 at the macro's west side) facing the engine that uses them. Each column has a 2 um halo on its sides and its north end, and its south end stands on the core edge.
+The 18 macros stand in four columns east of the west band, stacked north to south with 0.48 um between macros, with their pins (all on M4 at the macro's west side) facing the engine that uses them. Each macro has a halo of 2.16 um at its sides and 1.08 um at its north and south ends, which the rows and taps keep clear, and each column starts 1.08 um below the north strip (``blocks/bac/block.tcl``). The heights below are the macros' alone.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +735,7 @@ The 18 macros stand in four columns east of a 15 um west band, stacked north to 
      - ``u_queue_profile0``, ``u_queue_profile1``, ``u_pg_profile0``
      - 3 x 42.0 = 126.0 um
 
-I1 and I2 face each other across a logic channel of 25 um that holds the ingress engine and the pool unit, and E1 and E2 face each other across a channel of 25 um that holds the egress engine. The backs of I2 and E1 are separated by their halos only. The stage X decision logic sits at the centre of the two channels, and the decision loop crosses the backs of I2 and E1 on M6, the only horizontal signal layer above the macros' M4 blockage. Across the width, the west band, the four columns (8.36 um each), the two channels and the 4 um between I2 and E1 take 102.4 um, which leaves 13.9 to 19.3 um at the east edge for the release FIFO.
+I1 and I2 face each other across a logic channel of 25 um that holds the ingress engine and the pool unit, and E1 and E2 face each other across a channel of 25 um that holds the egress engine. The backs of I2 and E1 stand 0.54 um apart, inside each other's halos. The stage X decision logic sits at the centre of the two channels, and the decision loop crosses the backs of I2 and E1 on M6, the only horizontal signal layer above the macros' M4 blockage. Across the width, the west band (17.17 um: the 15 um keep-out and a side halo), the four columns (8.36 um each), the two channels and the 0.54 um between I2 and E1, each column's west edge on the site grid, take 101.19 um of the 117.07 um core, which leaves 15.89 um at the east edge for the release FIFO (floorplan of run release-6). A wider core is split between the west and east bands.
 
 West band and edges
 -------------------
@@ -745,7 +745,7 @@ The west edge carries only the admission ports. No macro is placed within 15 um 
 North PFC strip
 ---------------
 
-The columns stop short of the north edge, so that a strip of 8 um across the whole width holds the 512 XOFF flops under their ``pfc_xoff`` pins. At the smaller outline the tallest column, its 2 um north halo and the strip take 172.4 um of 174.5 um, a margin of 2.1 um (10.2 um at the larger outline). The floorplan check in CI (``tests/check_floorplan.tcl``) fails when the tallest column, its halo and the strip do not fit the core height, and it also holds the placed design to the utilisation, keep-outs, pin sides, macro orientations, scan chains and routing layers given here.
+The columns stop short of the north edge, so that a strip of 8 um across the whole width holds the 512 XOFF flops under their ``pfc_xoff`` pins. The tallest column (164.35 um with the gaps between its macros), its halos of 1.08 um at both ends and the strip take 174.51 um of the 176.58 um core, a margin of 2.07 um (floorplan of run release-6). At the smaller outline of the table above (174.5 um) they would not fit by 0.01 um, and at the larger (182.6 um) they leave 8.1 um. The floorplan check in CI (``tests/check_floorplan.tcl``) fails when the tallest column, its halo and the strip do not fit the core height, and it also holds the placed design to the utilisation, keep-outs, pin sides, macro orientations, scan chains and routing layers given here.
 
 Layers and power
 ----------------
@@ -782,7 +782,7 @@ Clocks
      - 35 ps, 75 ps
      - 8 ps
 
-``clk`` and ``hclk`` are asynchronous. ``clk`` enters at the middle of the south edge and reaches the channels, the west band, the PFC strip, the FIFO and every macro. ``hclk`` reaches only the south-west corner. Clock gates are ``ICG`` cells inserted by synthesis, with their test enable driven by ``scan_en`` or ``test_mode``. Hold is met at FF as well as at SS.
+``clk`` and ``hclk`` are asynchronous. The core domain does not need ``hclk``. ``clk`` enters at the middle of the south edge and reaches the channels, the west band, the PFC strip, the FIFO and every macro. ``hclk`` reaches only the south-west corner. Clock gates are ``ICG`` cells inserted by synthesis, with their test enable driven by ``scan_en`` or ``test_mode``. Hold is met at FF as well as at SS.
 
 In ``func`` the constraints hold ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1. Eight scan chains run on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``hclk`` (``scan_in[8]`` to ``scan_out[8]``), stitched by location. In ``shift`` every port has 4.0 ns of input and output delay.
 
@@ -870,7 +870,7 @@ The RTL is frozen at commit feb49d4. At 52% starting utilisation with the flops 
 
 One change has been made since the freeze, at commit 7dfd1be. The initialiser's ready flop drove the write selects of all 18 macros across the four macro columns, and placement buffered that net as a chain of nine ``BUFx24`` stages with 16 to 34 loads each. The queue bank read address at its end was the worst routed path of run route-2 (-10.8 ps at SS before the ECO). The initialiser now holds six copies of the ready flop, one for each memory engine (queue, PG, headroom, ingress port, egress port and profiles), and each engine's selects come from its own copy. Every copy takes the same value at the same edge as the ready flop, so the function and the reset timing are unchanged. Synthesis keeps the copies apart (``SYNTH_KEEP_REGISTERS``). The netlist has 6 more flops and 65.9 um2 more cell area (5,719.5 um2 counted as scan flops), so the floorplan rule gives a die of 119.340 x 179.010 um (21,363 um2, run route-3) in place of 119.016 x 178.524 um, within the outline goal of the locked limits (21,030 to 21,460 um2).
 
-A second change was made for release 1.1. Release 1.0 (run release-3) signed off with +0.86 ps of setup at SS on a path from ``rst_n`` to ``u_registers.eport_limits[21][5]``, and all 19 failing endpoints of run release-4 (-7.06 ps) ran from ``rst_n`` into ``u_registers.iport_limits``. ``rst_n`` arrives 588 ps into the cycle and had to reach, besides the rest of the core, the 2,660 write-data mask gates (one for each flop, from the synchronous reset) and 132 clock-gate enables of the configuration registers. These now take their reset from nine registered copies of ``rst_n`` (section `Resets`_), which leaves ``rst_n`` 11 loads in the netlist and gives the copies a whole cycle to their loads. The ports' behaviour is unchanged. The netlist has 9 more flops and 43,543 cells, against 43,824 from the same kit before the change (run release-4), and the floorplan rule gives a die of 119.232 x 178.848 um (21,324 um2), within the outline goal. A first version shared one write-data mask across all the registers. It removed 2,640 gates and 368 um2 of cell area, and the floorplan rule then gave a die of 117.396 x 176.094 um (20,673 um2), below the outline goal, in which macro column I1 (174.512 um) no longer fit the 173.880 um core. Each copy therefore drives the mask gates of its own registers, as ``rst_n`` did.
+A second change was made for release 1.1. Release 1.0 (run release-3) passed the sign-off command with +0.86 ps of setup at SS on a path from ``rst_n`` to ``u_registers.eport_limits[21][5]``, and all 19 failing endpoints of run release-4 (-7.06 ps) ran from ``rst_n`` into ``u_registers.iport_limits``. ``rst_n`` arrives 588 ps into the cycle and had to reach, besides the rest of the core, the 2,660 write-data mask gates (one for each flop, from the synchronous reset) and 132 clock-gate enables of the configuration registers. These now take their reset from nine registered copies of ``rst_n`` (section `Resets`_), which leaves ``rst_n`` 11 loads in the netlist and gives the copies a whole cycle to their loads. The ports' behaviour is unchanged. The netlist has 9 more flops and 43,543 cells, against 43,824 from the same kit before the change (run release-4), and the floorplan rule gives a die of 119.232 x 178.848 um (21,324 um2), within the outline goal. A first version shared one write-data mask across all the registers. It removed 2,640 gates and 368 um2 of cell area, and the floorplan rule then gave a die of 117.396 x 176.094 um (20,673 um2), below the outline goal, in which macro column I1 (174.512 um) no longer fit the 173.880 um core. Each copy therefore drives the mask gates of its own registers, as ``rst_n`` did.
 
 Limitations
 ===========

@@ -6,7 +6,7 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the final database of run release-3 (west edge on the left, 119.340 x 179.010 um).
 
-**Status: release 1.0, signed off (`SIGNOFF PASS`) by run release-3 at commit 6f13cc0.** Run release-3 (`runs/release-3.rst`) was one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%), so `make signoff` ended with an error after `SIGNOFF PASS`. The check now measures each layer's capacitance by its share of the extraction instead of a least-squares fit, which misread layers by up to 17%; measured so, release-3's M4 is within 8.6% and M7 is 15.2% above extraction, still a miss (row `correlation_layer_c` below). Release-3 repeated release-2, which had been built from the same stage inputs in two parts at two commits, exactly: the same netlists, router counts, ECO and sign-off figures.
+**Status: release 1.0 (run release-3, commit 6f13cc0) is not signed off: the pre-route capacitance target is open on M7 (estimate +15.2% against extraction, limit 10%; row `correlation_layer_c`), and `make signoff` ended with an own check failed.** Separately, the `signoff` command passed it. Run release-3 (`runs/release-3.rst`) was one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +0.9 ps at SS and hold +7.9 ps at FF beyond the 8 ps requirement. One own check failed on that run: `tests/check_correlation.tcl`, on the M4 capacitance estimate (10.7% below extraction, limit 10%), so `make signoff` ended with an error after `SIGNOFF PASS`. The check now measures each layer's capacitance by its share of the extraction instead of a least-squares fit, which misread layers by up to 17%; measured so, release-3's M4 is within 8.6% and M7 is 15.2% above extraction, still a miss (row `correlation_layer_c` below). Release-3 repeated release-2, which had been built from the same stage inputs in two parts at two commits, exactly: the same netlists, router counts, ECO and sign-off figures.
 
 The ECO stage now first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left (here one slew split) is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-3, as on release-2, it took the extracted block from -33.3 ps to +0.2 ps, in 7 minutes (8 on release-2).
 
@@ -14,7 +14,7 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 
 ### What is open
 
-- `signoff/pending` holds two rows. `limits_cells`: the locked limits plan 92,000 cells where the requirements estimate about 46,000. `correlation_layer_c`: the miss of the pre-route RC requirement, below.
+- `signoff/pending` holds one row, `correlation_layer_c`: the miss of the pre-route RC requirement, below. The locked limits plan 46,000 cells, so the size check's bar is 69,000; release-3's netlist has 43,806 cells and the head's 43,543.
 - Release 1.1 was not cut. Its candidate, commit 1fa89ca (run release-5, `runs/release-5.rst`), resets the configuration registers from nine registered copies of `rst_n`, takes the measured layer estimate, and makes the ECO read its SDC after the SPEF, fail on missed acceptance figures and accept at release 1.0's sign-off slacks. Setup was closed by the change: before the ECO only 15 endpoints lay under 30 ps (release-3 1,168), none a reset path into the configuration registers, and 17 swaps to SLVT took the worst, the XOFF read behind the register selects, from -13.0 ps to +21.1 ps. The run stopped in the ECO: the extracted block read +6.06 ps of hold at FF, below the 7.9 ps acceptance, and one of the two hold buffers that the repair inserted could not be legalised (DPL-0036). Sign-off did not run. On the same routed block, the ECO with release 1.0's hold acceptance (a trial, not a release run) passed every sign-off check but `record` (release-3's figures) with +21.9 ps of setup at SS against release-3's +0.9 ps, but +6.1 ps of hold at FF against +7.9 ps, on a scan link between configuration registers on two clock gates. The next attempt needs hold margin at FF that survives extraction (global route read +12.0 ps, extraction +6.1 ps) and an ECO that can legalise a hold buffer.
 - Pre-route RC (own check, a requirement, row `correlation_layer_c`): release 1.0 misses it. `tests/check_correlation.tcl` measures each layer's capacitance as the extractor's share (the block extracted again with the rules' capacitance of one layer scaled; the shares add up to 100.01% of the nets' totals). By that measure release 1.0's estimate is 15.2% above extraction on M7 of release-3 (0.2019 against 0.1752 fF/um) and within 8.6% on M2 to M6; it assumes wires on both neighbouring layers all along and reads high where they are sparse ("Correlation record: saddleback-bac", sections "Known cases", "Track use, measured" and "Capacitance per layer without a fit"). The estimate taken from the measured shares (commit 724996c) met every layer within 7.4% on run release-4, and the flow at the head of the repository uses it again (commit eec524c), but no run with it has signed off, so the row stays.
 - Global route against the extracted block before the ECO (closure class 3): release-3 stands 33.4 ps apart (+0.1 ps against -33.3 ps), beyond the 25 ps bound, on chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"). Release-4 stood 24.8 ps apart, and release-5 61.0 ps (+48.0 ps against -13.0 ps, at the read of `r_xoff` through the same chains). After the ECO of release-3, global route and sign-off stand 0.7 ps apart.
@@ -80,7 +80,7 @@ Each of these checks, and the view check, is seen to fail on a bad input. `make 
 
 ## Release
 
-Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, frozen at feb49d4 with the change that the specification's section "RTL freeze" gives), signed off by run release-3: one `make signoff` from a fresh clone of 6f13cc0 into an empty build folder, which gave `SIGNOFF PASS` (`runs/release-3.rst`). The repository carries no tag: release 1.0 is named by commit 6f13cc0, and its records were added in commits 1748258 to 710ba5e. Those commits change no input of a stage of `make signoff` or `make handoff`: they add the generators of the integration notes' tables (`flow/scripts/port_table.py`, `flow/scripts/chain_table.py`, the target `make integration-tables`, and the port slacks that `tests/check_views.py` writes beside the views), the baseline of `tests/negative.sh`, a probe of the M4 capacitance (`tests/probes/`), and documents and records. Every figure of this README, the run table and the records of release 1.0 comes from release-3.
+Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, frozen at feb49d4 with the change that the specification's section "RTL freeze" gives), built by run release-3: one `make signoff` from a fresh clone of 6f13cc0 into an empty build folder, in which `signoff run` gave `SIGNOFF PASS` and `tests/check_correlation.tcl` failed (`runs/release-3.rst`), so it is not signed off. The repository carries no tag: release 1.0 is named by commit 6f13cc0, and its records were added in commits 1748258 to 710ba5e. Those commits change no input of a stage of `make signoff` or `make handoff`: they add the generators of the integration notes' tables (`flow/scripts/port_table.py`, `flow/scripts/chain_table.py`, the target `make integration-tables`, and the port slacks that `tests/check_views.py` writes beside the views), the baseline of `tests/negative.sh`, a probe of the M4 capacitance (`tests/probes/`), and documents and records. Every figure of this README, the run table and the records of release 1.0 comes from release-3.
 
 ### Release 1.1: not cut
 
@@ -88,6 +88,6 @@ The candidate for release 1.1 was commit 1fa89ca: the configuration registers re
 
 At the head of the repository the flow is the candidate's, not release 1.0's: `make signoff` there builds the candidate. Release 1.0 is rebuilt from commit 6f13cc0.
 
-What is signed off and what is open is listed under "What is open" above: the `limits_cells` and `correlation_layer_c` rows of `signoff/pending` (the latter the M7 capacitance estimate of release 1.0), release 1.1's failed candidate, global route against the extracted block before the ECO, the setup and hold margins, the ECO's limits and the verification's listed weaknesses S7, S8 and the register slot's window of 2 to 6 edges.
+What is signed off and what is open is listed under "What is open" above: the `correlation_layer_c` row of `signoff/pending` (the M7 capacitance estimate of release 1.0), release 1.1's failed candidate, global route against the extracted block before the ECO, the setup and hold margins, the ECO's limits and the verification's listed weaknesses S7, S8 and the register slot's window of 2 to 6 edges.
 
 `make handoff` builds the views in `build/handoff/` from the final database: GDS (`bac.gds`), abstract LEF (`bac.lef`), the final netlist (`bac.v`), SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`bac_ss.lib`, `bac_ss_min.lib`, `bac_ff.lib`, `bac_ff_min.lib`, each written in a session of its own corner), and a plain SDC for each mode and corner (`bac_func_ss.sdc` and so on). `make check-views` compares them with that database and with sign-off's reports. Both ran on release-3's final database (118 comparisons, no failure); the result and the views' use at each corner are in "Integration notes: saddleback-bac".
