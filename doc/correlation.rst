@@ -25,7 +25,7 @@ Derivation
 
 ``flow/kit/kit.tcl`` writes ``build/kit/rc.tcl`` from the installed kit when the kit is built. For each layer from M1 to M9 it reads the default width and the track pitch from the technology LEF and takes the tables of the extraction rules for a wire of that width with wires on both neighbouring layers (``OVER n-1 UNDER n+1``, ``UNDER 2`` for M1). Resistance is the rules' resistance per micron. Capacitance is twice the coupling and fringe capacitance of one side, averaged over the distance to the next wire on that side. That wire lies on the first track beside it with probability 0.4, on the second with probability 0.4 x 0.6, and so on, and beyond the last row of the table the wire has no neighbour. Via resistances are the platform's. The generator stops and writes nothing when the rules lack a layer's table, when a table's width differs from the LEF's, or when the liberty units are not kohm and fF.
 
-Commit 724996c gave M2 to M7 measured values instead and kept this model for M1, M8 and M9 (section `Estimate from the measurement`_); after run release-4 commit 9916c8e put this model back for every layer, and the flow uses it. The rest of this section describes the model with which route-1 to release-3 were built.
+For M2 to M7 the flow takes measured values instead, stated by the block in ``blocks/bac/rc_calibration.tcl`` (section `Estimate from the measurement`_), and keeps this model for M1, M8 and M9 and for every layer's resistance. The generator takes a calibrated figure only while the kit's rules for that layer are those it was measured against (the model's estimate and a CRC-32 of the layer's capacitance tables), and stops otherwise; a block without the file gets this model on every layer. The rest of this section describes the model with which route-1 to release-3 were built.
 
 The probability stands for the track use around a routed signal wire. Route-1 uses 10.9% (M2) to 31.6% (M3) of the core's tracks for signal wires, counted over the whole core with the macros, and the rails on M2 and the grid's straps on M5 to M7 take more. Wires also gather where other wires are, so the tracks beside a wire are taken more often than the layer's average. A probability of 0.4 brought every layer of route-1 within 6.2% of extraction. The first version of the generator, which route-1 was built with, placed the neighbours one pitch away, edge to edge, and came out 3.7 to 14.1% low in capacitance.
 
@@ -492,7 +492,7 @@ Estimate from the measurement
 
 Commit 724996c gave M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It was a calibration on this block's two earlier routings, not a value derived from the kit alone, and is meant for blocks routed like them. It lowered M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
 
-Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that fails sign-off is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. The values above stay in this record and in commit 724996c for the next attempt, which needs an ECO that closes a larger repair.
+Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that fails sign-off is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. Commit eec524c took the values back into the generator for release 1.1, and commit 108c6da moved them out of it into the block's calibration file, which the generator checks against the kit's rules. ``make kit`` gives the same ``rc.tcl`` before and after that commit, so the layouts of release-5 and later are built with the estimate of release-4.
 
 Global route against sign-off
 =============================
