@@ -492,7 +492,7 @@ Estimate from the measurement
 
 Commit 724996c gave M2 to M7 the mean of the shares of route-2 and release-3 (fF/um: M2 0.1791, M3 0.1852, M4 0.1872, M5 0.2001, M6 0.1864, M7 0.1858); M1, M8 and M9, which carry no signal wire, keep the track-use model. Against route-2 and release-3 this estimate stands within 5.6% on every layer. It was a calibration on this block's two earlier routings, not a value derived from the kit alone, and is meant for blocks routed like them. It lowered M4 by 9.2% and M7 by 8.0%, and the placement estimate (the mean of M2 to M5) by 2.2%, to 0.1879 fF/um.
 
-Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that fails sign-off is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. Commit eec524c took the values back into the generator for release 1.1, and commit 108c6da moved them out of it into the block's calibration file, which the generator checks against the kit's rules. ``make kit`` gives the same ``rc.tcl`` before and after that commit, so the layouts of release-5 and later are built with the estimate of release-4.
+Run release-4 (``runs/release-4.rst``), one ``make signoff`` from a fresh clone of commit 724996c, built a new layout with this estimate and judged it with the shares: every layer within 7.4% (M2 -0.6%, M3 -1.0%, M4 -0.9%, M5 -0.8%, M6 +2.5%, M7 +7.4%; the shares add up to 100.00%), so the requirement holds on a routing that the calibration did not see. Global route stood 24.8 ps from the extracted block before the ECO (+2.27 against -22.48 ps), against 33.4 ps on release-3. But the run failed sign-off: its ECO had to add or resize 33 cells and reroute 79 nets, left 64 routing and 21 DRC spacing markers on them, and ended at -0.28 ps on its own extraction, -7.06 ps at sign-off. A run that fails sign-off is not released, so release 1.0 stays, and commit 9916c8e put the generator back to the track-use model of 6f13cc0. Commit eec524c took the values back into the generator for release 1.1, and commit 108c6da moved them out of it into the block's calibration file, which the generator checks against the kit's rules. ``make kit`` gives the same ``rc.tcl`` before and after that commit, so the layouts of release-5 and later are built with the estimate of release-4. On run release-6 (``runs/release-6.rst``), whose layout the calibration did not see, the shares put every layer within 5.8% of the estimate (M2 -0.1%, M3 -0.5%, M4 +0.2%, M5 +2.8%, M6 +2.0%, M7 +5.8%; the shares add up to 100.00%), and resistance within 0.1%.
 
 Global route against sign-off
 =============================
@@ -612,7 +612,7 @@ The margin of a stage must cover how much more slack its own timing shows than s
 
 On release-4, built with the measured estimate of commit 724996c, the same comparison (``make stage-margins``, its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +12.03 ps, global route +2.27 ps, extracted -22.48 ps; 13,680 endpoints in all three views) gave at register and port setup endpoints +23.0 mean, +32.7 at the 95th percentile and +118.5 largest for the placement estimate, and +7.6, +16.4 and +100.7 for global route; at macro inputs +30.2, +94.5 and +111.3, and -6.0, +55.7 and +74.5; hold within +1.5 ps at the 95th percentile. The lower estimate makes placement more optimistic than a 30 ps margin covers at the 95th percentile, so with that estimate (commit 724996c, again the flow's from release 1.1) placement and the clock tree repair to 35 ps. The global-route margin of 50 ps covers its 95th percentile of 16.4 ps and stays.
 
-On release-5, whose RTL resets the configuration registers from copies of ``rst_n`` and whose placement and clock tree repaired to 35 ps, the same comparison (its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +44.78 ps, global route +48.02 ps, extracted -13.01 ps; 13,698 endpoints in all three views) gave at the 142 register and port setup endpoints under 100 ps +26.7 ps mean, +46.1 ps at the 95th percentile and +66.7 ps largest for the placement estimate, and +15.6, +29.3 and +68.1 ps for global route; hold at register endpoints +0.4 ps mean and +1.6 ps at the 95th percentile, but +19.4 ps largest, and the worst hold slack fell from +12.01 ps at global route to +5.98 ps. The placement margin of 35 ps does not cover that 95th percentile, and global route stood 61.0 ps from the extracted block, on the read of ``r_xoff`` behind the register-select chain. The margins were not changed after this run, since no further run followed it.
+On release-5, whose RTL resets the configuration registers from copies of ``rst_n`` and whose placement and clock tree repaired to 35 ps, the same comparison (its ``5_1_grt.odb`` and ``5_2_route.odb``; worst setup: placement estimate +44.78 ps, global route +48.02 ps, extracted -13.01 ps; 13,698 endpoints in all three views) gave at the 142 register and port setup endpoints under 100 ps +26.7 ps mean, +46.1 ps at the 95th percentile and +66.7 ps largest for the placement estimate, and +15.6, +29.3 and +68.1 ps for global route; hold at register endpoints +0.4 ps mean and +1.6 ps at the 95th percentile, but +19.4 ps largest, and the worst hold slack fell from +12.01 ps at global route to +5.98 ps. The placement margin of 35 ps does not cover that 95th percentile, and global route stood 61.0 ps from the extracted block, on the read of ``r_xoff`` behind the register-select chain. The margins were not changed after this run. Release-6 repeated its databases up to detailed routing, so these figures are release-6's as well; they were not measured again on it.
 
 The largest setup differences of both estimates lie on the chains of `Route-3: the chains on the register selects`_, and the largest hold differences on scan inputs timed with ``scan_en`` at 0, which keep at least 14.8 ps of hold slack after extraction. On route-1 the same comparison, replayed by hand, gave +30.9 ps mean and +94.5 ps largest for the placement estimate and +20.5 ps and +52.8 ps for global route at register setup endpoints.
 

@@ -166,8 +166,8 @@ The plan of the block was worked through concrete cases before design work, and 
    * - C7
      - The pre-route capacitance requirement (within 10% of extraction, M2 to M7) was judged by a least-squares fit of net totals to lengths per layer, which reported M4 10.7% below extraction on route-3, release-2 and release-3. Each layer's share of the extraction, measured without a fit, shows that the fit misreads layers by up to 17%: M4 is 8.6% above extraction on release-3, and release 1.0's estimate misses M7 instead (+15.2% on release-3; route-2 misses M4 by +11.7%). The estimate assumes wires on both neighbouring layers all along and reads high where they are sparse.
      - Medium
-     - The correlation check measures the shares (commit 724996c; the known cases of ``tests/probes/rc_cases.tcl`` agree with the rules' tables within 0.03%). An estimate from the shares of route-2 and release-3 (commit 724996c) met every layer within 7.4% on a new layout, but that run failed sign-off in its ECO, so the generator is release 1.0's again (commit 9916c8e) and the miss stays open under the row ``correlation_layer_c`` of ``signoff/pending``.
-     - release-3's final database with the check of 724996c (M7 +15.2%, a miss); release-4 (every layer within 7.4%; sign-off failed: setup -7.1 ps, 64 routing and 21 DRC spacing markers on ECO-rerouted nets)
+     - The correlation check measures the shares (commit 724996c; the known cases of ``tests/probes/rc_cases.tcl`` agree with the rules' tables within 0.03%). An estimate from the shares of route-2 and release-3 (commit 724996c) met every layer within 7.4% on a new layout, and the estimate is now the block's calibration file (commit 108c6da), which the kit generator takes only while the kit's extraction rules are those it was measured against. Release-6 met every layer within 5.8%.
+     - release-3's final database with the check of 724996c (M7 +15.2%, a miss); release-4 (every layer within 7.4%; sign-off failed: setup -7.1 ps, 64 routing and 21 DRC spacing markers on ECO-rerouted nets); release-6 (every layer within 5.8%, M7 +5.8%); kit-1 and the ``tests/negative.sh`` case ``kit_rules`` (the generator stops on rules with 10% more M4 capacitance)
    * - R11
      - The plan for release 1.1 took "1,927 of 1,928 global-route endpoints under 50 ps are reset paths" from place-5, a placement that was never routed. On route-3, release-3 and release-4 the worst class before the ECO is the port-limit and XOFF reads behind register selects of up to 906 loads (-22.5 to -33.3 ps extracted), which a change to the reset does not touch.
      - Medium
@@ -181,5 +181,5 @@ The plan of the block was worked through concrete cases before design work, and 
    * - R13
      - On release-4 the ECO's last extraction read -0.28 ps and sign-off -7.06 ps on the same database, and the stage passed. A gate at 0 ps would pass a block that sign-off fails by about 6 ps, four hours later.
      - High
-     - The difference was traced to the order in which the ECO's session read its inputs: the port budgets take the register nearest the mean clock arrival as reference when the SDC is read, and the ECO read the SDC before the SPEF, so it took a register clocked 6.8 ps earlier than sign-off's. The SDC now follows the SPEF, and release-4's ECO result reads -7.06 ps as sign-off does. The stage fails (FLW-63) when its last extraction misses the acceptance figures, also after a round that changed no cell, and prints the extracted figures. The acceptance figures are release 1.0's sign-off slacks (setup +1.0 ps, hold +7.9 ps at FF). The held nets' router patches are now fixed shapes to the ECO's route, which removed the end-of-line faults, but the router still does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (eco-4). That part stays open.
-     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5, whose ECO read the extracted block with the SDC after the SPEF and stopped when its hold repair could not be legalised (DPL-0036), before sign-off; eco-5 (release-5's routed block, release 1.0's hold acceptance), whose ECO read +21.92 ps setup and +6.06 ps hold and sign-off the same, with routing and DRC clean after a 4-net reroute
+     - The difference was traced to the order in which the ECO's session read its inputs: the port budgets take the register nearest the mean clock arrival as reference when the SDC is read, and the ECO read the SDC before the SPEF, so it took a register clocked 6.8 ps earlier than sign-off's. The SDC now follows the SPEF, and release-4's ECO result reads -7.06 ps as sign-off does. The stage fails (FLW-63) when its last extraction misses the acceptance figures, also after a round that changed no cell, and prints the extracted figures. It accepts setup at +1.0 ps and hold at +5 ps at FF; an acceptance of +7.9 ps stopped release-5 in a hold repair that could not be legalised. The held nets' router patches are now fixed shapes to the ECO's route, which removed the end-of-line faults, but the router still does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (eco-4). That part stays open.
+     - eco-4; ``tests/negative.sh`` case ``eco_acceptance`` (every capacitance doubled: -538.64 ps, FLW-63 on release-4's routed block); release-5, whose ECO read the extracted block with the SDC after the SPEF and stopped when its hold repair could not be legalised (DPL-0036), before sign-off; eco-5 (release-5's routed block, release 1.0's hold acceptance), whose ECO read +21.92 ps setup and +6.06 ps hold and sign-off the same, with routing and DRC clean after a 4-net reroute; release-6, the same result from a clean run

@@ -37,3 +37,5 @@ Case ``kit_rules`` of ``tests/negative.sh``: a platform folder of links to the i
      - ``MISS kit.tcl rules: M4 capacitance tables 10% higher ... passed on its bad input``: exit 0, and ``rc.tcl`` gave M4 0.1872 fF/um, the figure for the installed rules.
    * - Commit 108c6da
      - ``ok``: ``kit: the kit's extraction rules for M4 (checksum b64fb69c, estimate 0.22674 fF/um) differ from those that the block's calibration in blocks/bac/rc_calibration.tcl was measured against (checksum cbd70338, estimate 0.20613 fF/um): measure the layer again on a routed block, or remove its row``, exit 1, nothing written.
+
+In run release-6 the full ``make check-negative`` ran with this case, which failed as planted.

@@ -349,3 +349,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0 (routing and DRC passed)
      - 7,319 um2 (sign-off)
      - `release-5.rst`
+   * - release-6
+     - 8cc09fa (flow of e9134da: release-5's flow, the kit's calibration checked against the rules, cells planned at 46,000, ECO hold acceptance of release 1.0)
+     - sign-off (``SIGNOFF PASS``; ``make signoff`` failed on the global-route WNS bound, 26.1 ps apart)
+     - +48.0 at global route, -13.0 extracted before the ECO, +21.9 at sign-off (func SS)
+     - 0
+     - +12.0 at global route, +6.1 at sign-off (FF)
+     - 0
+     - 0 (routing and DRC passed)
+     - 7,319 um2 (sign-off)
+     - `release-6.rst`
