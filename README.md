@@ -17,7 +17,7 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 - `signoff/pending` holds one row, `correlation_wns`: the global-route WNS bound, missed on release-6 by 1.1 ps (below). The locked limits plan 46,000 cells, so the size check's bar is 69,000; release-6's netlist has 43,543 cells (40,124 in the size check's count, buffers and ties aside).
 - Global-route WNS against sign-off WNS (own check, a requirement): release-6 reads +48.0 ps at global route and +21.9 ps at sign-off. Before the ECO the extracted block read -13.0 ps, 61.0 ps from global route, at the XOFF read `r_xoff` behind the chains that gain buffering builds on the register read-mux selects ("Correlation record: saddleback-bac", section "Route-3: the chains on the register selects"); the ECO's swaps repair it, and global route does not see either. On that path the routed data wires carry 432 vias where the global-route estimate counts 170, and the added via resistance accounts for most of the difference (`make path-correlation`, `runs/release-6.rst`); why the router needs them was not traced. Release-3 met the bound (0.7 ps apart) with a global route that read +0.1 ps.
 - Pre-route RC: met on release-6, every layer of M2 to M7 within 5.8% of extraction (M7 +5.8%) by each layer's share of the extracted capacitance. The estimate of M2 to M7 is this block's calibration (`blocks/bac/rc_calibration.tcl`, measured on route-2 and release-3), which the kit generator takes only while the kit's extraction rules are those it was measured against (`runs/kit-1.rst`). Release 1.0's estimate, the rules' own, is 15.2% above extraction on M7 of release-3.
-- Hold margin: release-6 signs off at +6.1 ps at FF, on a scan link between two configuration registers behind different clock gates; global route read +12.0 ps. The ECO accepts hold at +5 ps and legalises new cells only in small windows of removed fill, where release-5's hold buffer found no site at a 9 ps repair margin. The placement estimate's 95th percentile at register endpoints was +46.1 ps on release-5, above the 35 ps placement margin, and the margins were not set again after it.
+- Hold margin: sign-off reads +6.1 ps at FF on release-6, on a scan link between two configuration registers behind different clock gates; global route read +12.0 ps. The ECO accepts hold at +5 ps and legalises new cells only in small windows of removed fill, where release-5's hold buffer found no site at a 9 ps repair margin. The placement estimate's 95th percentile at register endpoints was +46.1 ps on release-5, above the 35 ps placement margin, and the margins were not set again after it.
 - ECO: the router does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (`runs/eco-4.rst`). Release-6 rerouted 4 nets with none.
 - Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
 
