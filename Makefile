@@ -27,12 +27,12 @@ BLOCK_TCL := $(BLOCK_DIR)/block.tcl
 export BLOCK_NAME BLOCK_TCL BLOCK_KEEP_REGISTERS BLOCK_MACROS BLOCK_RC_CALIBRATION BLOCK_SYNTH_PERIOD_PS BLOCK_FLOW_SDC BLOCK_MODES \
     $(addprefix BLOCK_SDC_,$(BLOCK_MODES))
 
-CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHECKS ?= lock,design,bench,mutants,coverage,faults
 
 # build/ may be a link into a cache whose folder is gone
 $(shell mkdir -p "$$(readlink -m build)")
 
-.PHONY: all kit synth bench xcheck reset-window register-readback scan-shift scan-shift-final check-slvt check-correlation path-correlation stage-margins signoff ci \
+.PHONY: all kit synth bench xcheck reset-window register-readback pool-use scan-shift scan-shift-final check-slvt check-correlation path-correlation stage-margins signoff ci \
     check-floorplan check-negative clean FORCE
 
 all: finish
@@ -122,6 +122,7 @@ signoff: finish
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
 	$(MAKE) --no-print-directory register-readback || status=1; \
+	$(MAKE) --no-print-directory pool-use || status=1; \
 	$(MAKE) --no-print-directory scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
 	$(MAKE) --no-print-directory check-correlation || status=1; \
@@ -132,6 +133,7 @@ ci:
 	tests/xcheck.sh
 	tests/reset_window.sh
 	tests/register_readback.sh
+	tests/pool_use.sh
 	$(MAKE) --no-print-directory ci-place
 	$(SIGNOFF) run $(BLOCK_SIGNOFF) --early $(CI_ODB) -j $(THREADS) --out $(SIGNOFF_DIR)/early
 	$(MAKE) --no-print-directory check-floorplan
@@ -145,6 +147,9 @@ reset-window:
 
 register-readback:
 	tests/register_readback.sh
+
+pool-use:
+	tests/pool_use.sh
 
 scan-shift: $(PNR_DIR)/3_scan.odb
 	tests/scan_shift.sh $(PNR_DIR)/3_scan.odb $(PNR_DIR)/scan_chains.txt

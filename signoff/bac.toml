@@ -20,6 +20,21 @@ sdc = ["constraints/bac_func.sdc"]
 name = "shift"
 sdc = ["constraints/bac_shift.sdc"]
 
+# a bench of its own for service pool uses above 2^19 cells and a release from them, which the
+# locked bench does not reach; it runs in the coverage and mutant checks
+[[extra_bench]]
+top = "pool_use_tb"
+files = ["tests/pool_use_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+run=pool_use"]
+
+# the fault that the pool-use bench must catch; the coverage and mutant checks report a failing
+# run as an error, which is no catch, so the bench's own script is the test
+[[fault]]
+patch = "tests/cases/pool_use_borrow.patch"
+command = "tests/pool_use.sh"
+says = "ingress use of pool 1 after a release of 127 cells from 533400: expected 533273, seen 0"
+
 # macros with own behavioural models
 [[macro]]
 name = "fakeregfile_128x64"

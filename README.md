@@ -55,7 +55,7 @@ The sizes per `SERVICE_POOLS` value are in the specification. `SERVICE_POOLS` is
 | `constraints/` | SDC by mode (`bac_func.sdc`, `bac_shift.sdc`) and the flow's own SDC |
 | `flow/` | kit generator, synthesis configuration and the layout stages |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `tests/` | the project's own checks, and in `tests/cases/` the faults that each of them must reject |
+| `tests/` | the project's own checks and the bench of pool uses above 2^19 cells, and in `tests/cases/` the faults that each of them must reject |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and run records |
 
@@ -65,7 +65,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the four-state check, the reset-window and register read-back simulations, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutant and fault checks, the four-state check, the reset-window, register read-back and pool-use simulations, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
 | `make synth`, `make place` | synthesis and the layout stages up to placement |
 | `make signoff` | every stage to GDS, then `signoff run signoff/bac.toml` and the own checks |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF for SS and FF, Liberty models for SS and FF with their early-output copies (`_min`), and a plain SDC for each mode and corner (`doc/integration.rst`) |
@@ -73,7 +73,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make integration-tables RUN=name` | the generated tables of `doc/integration.rst` (pin map, clock arrivals, port budgets, scan chains) from `build/handoff/`, the port slacks that `make check-views` writes there and the run's `scan_chains.txt` |
 | `make check-negative` | each own check run on bad inputs derived from the results in `build/`, each of which it must reject |
 
-Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the assertion of the configuration registers' reset at the end of the initialisation window (`tests/reset_window.sh`), a write and read-back of every port limit and pool size (`tests/register_readback.sh`), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
+Only `SIGNOFF PASS` from `signoff run signoff/bac.toml` signs the block off. The project's own scripts cover what that command does not measure: the scan shift through every chain (`tests/scan_shift.sh`), the four-state simulation (`tests/xcheck.sh`), the assertion of the configuration registers' reset at the end of the initialisation window (`tests/reset_window.sh`), a write and read-back of every port limit and pool size (`tests/register_readback.sh`), a release from service pool uses above 2^19 cells (`tests/pool_use.sh`, below), the floorplan and scan targets (`tests/check_floorplan.tcl`), the SLVT share (`tests/check_slvt.tcl`) and the correlation record (`tests/check_correlation.tcl`).
+
+The locked bench (`tb/bac_tb.sv`) fills pools 1 and 2 to more than 2^19 cells in its `pools` run but releases nothing from them, so it passes an RTL in which such a release leaves the use at 0. `tests/pool_use_tb.sv` is a bench of its own for that case: one PG in ingress pool 1 and one queue in egress pool 2 take 4,200 packets of 127 cells, each use must read the 533,400 cells that the decisions admitted, and after one release both must read 533,273. Its expected figures come from the decisions, not from the reference model. The sign-off command runs it in its coverage and mutant checks (`[[extra_bench]]` of `signoff/bac.toml`), where it counts towards neither check's figures at a release, and `tests/pool_use.sh` runs it with Icarus Verilog in `make ci` and `make signoff`. The sign-off command's fault check plants `tests/cases/pool_use_borrow.patch` (the use cleared when bit 19 of the difference is set, in place of the borrow in bit 20) in a copy of the project, where `tests/pool_use.sh` must fail with the ingress use read as 0 (`runs/bench-1.rst`); the coverage and mutant checks report a failing run as an error, which that check does not count as a catch, so the script is its test.
 
 Each of these checks, and the view check, is seen to fail on a bad input. `make check-negative` runs `tests/negative.sh`, which derives the bad inputs with the scripts in `tests/cases/` from one good run and runs each check on them. The faults are two flops swapped in the chain file, a flop bypassed in the netlist, an output register without reset in each clock domain, a macro column inside the west keep-out, a mirrored macro, a pin on the wrong edge, cells above the utilisation window, signal routing allowed on M8, a broken chain, a chain ending on a synchroniser's first stage, a scan enable from `test_mode`, an SLVT share one cell above 25%, a sign-off slack 30 ps below global route, an M4 capacitance estimate 25% high, a LEF pin moved along its edge, a plain SDC with 5 ps more setup uncertainty, an initialisation window one cycle shorter (the reset-window assertion), an egress port limit decoded at another index (the read-back) the routed block before the ECO with every capacitance doubled (the ECO stage's acceptance) and extraction rules with 10% more M4 capacitance than the block's calibration was measured against (the kit generator). A case passes only when the check fails with the line that names its fault and prints no failure that the fault does not explain. The correlation check reads the run's own routed database and reports, so `tests/negative.sh` first runs it once on the good inputs: a failure line that it prints there belongs to the run, is printed with the results and does not count against a case, and a case whose fault line already appears there is an error. A pass, a crash, a missing file or a time-out fails the target. It builds no stage, so `build/pnr/` must hold `3_scan.odb`, `scan_chains.txt`, `6_final.odb` and `5_1_grt_func.rpt` of one run, `build/handoff/` its views and `build/signoff/bac/` sign-off's reports of it. On release-3 with its own sign-off reports all 17 cases fail as planted, in 18 minutes at two threads, and again with the correlation check of layer shares (commit 9916c8e on release-3's results, 31 minutes at four threads), where the check's M7 miss on the good inputs is the baseline and the planted M4 estimate reads +35.7%. On release-6 all 21 cases fail as planted, in 21 minutes at two threads, with the correlation check's WNS miss on the good inputs as its baseline. The scan shift bench compares every flop after each of the last 101 shifts, because a single comparison at the end passed two swapped flops that held equal bits.
 
