@@ -47,4 +47,4 @@ Fault check
 
 ``[[fault]]`` of ``signoff/bac.toml`` plants the patch in a copy of the project. Its first form, ``fails = "coverage:run"``, failed the check: ``no item of coverage:run went from pass to fail``, since the coverage check reports the failing run as an error rather than a failing item, and an error is no catch. In its present form the command is ``tests/pool_use.sh``, and ``signoff run signoff/bac.toml --only faults`` passed: ``the command exited with 1 and printed 'ingress use of pool 1 after a release of 127 cells from 533400: expected 533273, seen 0'``, in 9 s.
 
-``make ci`` at 8 threads on the working tree of the commit that adds this record passed in 7 min 39 s: the lock, design, bench, coverage, mutant (26 of 30 and 20 of 20, the same four survivors as before) and fault checks, ``tests/pool_use.sh`` and the rest of its steps.
+``make ci`` at 8 threads on the working tree of the commit that adds this record passed in 7 min 39 s: the lock, design, bench, coverage, mutant (26 of 30 and 20 of 20; survivors 3, 7, 22 and 25, with mutant 9 proved equivalent) and fault checks, ``tests/pool_use.sh`` and the rest of its steps.

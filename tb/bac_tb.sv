@@ -1665,6 +1665,18 @@ module bac_tb;
     touch_register(16'h1220);
     touch_register(16'h1400);
 
+    // each port limit holds its own value
+    for (int p = 0; p < 64; p++) begin
+      set_port_limits(p, 32'(rnd()), 32'(rnd()));
+    end
+    for (int p = 0; p < 64; p++) begin
+      touch_register(16'h1000 + 16'(4 * p));
+      touch_register(16'h1100 + 16'(4 * p));
+    end
+    for (int p = 0; p < 64; p++) begin
+      set_port_limits(p, 0, 0);
+    end
+
     // every writable register reads back
     for (int k = 0; k < 4; k++) begin
       write_register(16'(4 * rnd_range(0, 511)), {4'(rnd()), 3'(rnd_range(0, 3)), 25'(rnd())});

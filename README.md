@@ -19,7 +19,7 @@ The RTL was frozen at commit feb49d4. Commit 7dfd1be then gave each memory engin
 - Pre-route RC: met on release-6, every layer of M2 to M7 within 5.8% of extraction (M7 +5.8%) by each layer's share of the extracted capacitance. The estimate of M2 to M7 is this block's calibration (`blocks/bac/rc_calibration.tcl`, measured on route-2 and release-3), which the kit generator takes only while the kit's extraction rules are those it was measured against (`runs/kit-1.rst`). Release 1.0's estimate, the rules' own, is 15.2% above extraction on M7 of release-3.
 - Hold margin: sign-off reads +6.1 ps at FF on release-6, on a scan link between two configuration registers behind different clock gates; global route read +12.0 ps. The ECO accepts hold at +5 ps and legalises new cells only in small windows of removed fill, where release-5's hold buffer found no site at a 9 ps repair margin. The placement estimate's 95th percentile at register endpoints was +46.1 ps on release-5, above the 35 ps placement margin, and the margins were not set again after it.
 - ECO: the router does not check corner spacing against held nets: a 121-net reroute of release-4 left 118 corner-spacing markers (`runs/eco-4.rst`). Release-6 rerouted 4 nets with none.
-- Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (four surviving mutants, argued unobservable at the ports), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
+- Listed weaknesses of the verification: S7 (the pool assertions fire in an RTL run from all ones before the first reset), S8 (three surviving mutants, argued from the RTL to be unobservable at the ports, `runs/bench-2.rst`), and the testbench's acceptance of any order within the register slot's window of 2 to 6 `clk` edges ("Interface: saddleback-bac", section "AHB-Lite").
 
 The figures below are those of run release-6 at commit e9134da, with release-3's (release 1.0) beside them.
 
