@@ -70,3 +70,5 @@ The test command
 ================
 
 ``make ci`` at 8 threads on the working tree of the commit that adds this record, with the placement of an earlier run of the same flow in the build folder, passed in 4 min 28 s: the lock, design, bench, coverage, mutant (27 of 30 and 20 of 20, the survivors above) and fault checks, the four-state check, the reset-window, register read-back and pool-use simulations, ``signoff run --early``, the floorplan check and the scan shift simulation.
+
+``.ci/run`` from a fresh clone of commit 2a8d8b4 into an empty build folder, with ``env -i`` and an empty HOME, passed in 6 min 10 s; the lock check was not applicable there, having no locked files beside the clone, and the mutant figures were those above.
