@@ -55,7 +55,7 @@ Of the mutants that the bench before this change let through:
 Gate-level runs
 ===============
 
-``signoff run signoff/bac.toml --only gatesim -j 8``: all 12 runs pass on the synthesized netlist (``build/synth/bac.v`` of the same RTL), each from three random starts and from all ones. The item for the final netlist is an error, because no layout was built here (``there is no file build/pnr/6_final.odb``), so the new group has not been run on a routed netlist.
+``signoff run signoff/bac.toml --only gatesim -j 8``: all 12 runs pass on the synthesized netlist (``build/synth/bac.v`` of the same RTL), each from three random starts and from all ones. The item for the final netlist is an error, because no layout was built in this folder (``there is no file build/pnr/6_final.odb``). Run release-7 then built the layout of the same commit and passed all 12 runs on its final netlist too.
 
 The surviving mutants
 =====================

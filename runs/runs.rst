@@ -359,3 +359,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0 (routing and DRC passed)
      - 7,319 um2 (sign-off)
      - `release-6.rst`
+   * - release-7
+     - 8cc09fa (flow of e9134da, as release-6; bench of 2a8d8b4)
+     - sign-off (``SIGNOFF PASS``, 29 passed; ``make signoff`` failed on the global-route WNS bound, 26.1 ps apart)
+     - +48.0 at global route, -13.0 extracted before the ECO, +21.9 at sign-off (func SS), as release-6
+     - 0
+     - +12.0 at global route, +6.1 at sign-off (FF)
+     - 0
+     - 0 (routing and DRC passed)
+     - 7,319 um2 (sign-off)
+     - `release-7.rst`

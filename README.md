@@ -6,7 +6,7 @@ saddleback-bac is the shared-buffer admission and occupancy accounting block of 
 
 The picture is the final database of run release-6, built from the head's flow (west edge on the left, 119.232 x 178.848 um).
 
-**Status: not signed off.** The head of the repository (flow of commit e9134da, RTL of commit 8cc09fa) was built by run release-6 (`runs/release-6.rst`), one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +21.9 ps at SS and hold +6.1 ps at FF beyond the 8 ps requirement, but one own check failed: global route and sign-off read the WNS 26.1 ps apart, against the requirement's 25 ps (row `correlation_wns` of `signoff/pending`). **Release 1.0 (run release-3, commit 6f13cc0) is not signed off either:** its pre-route capacitance estimate is open on M7 (+15.2% against extraction, limit 10%), so its `make signoff` ended with an own check failed; separately, the `signoff` command passed it. Release-6 is not cut as release 1.1: besides the missed bound, its hold slack at FF is 1.8 ps below release 1.0's.
+**Status: not signed off.** The head of the repository (flow of commit e9134da, RTL of commit 8cc09fa) was built by run release-6 (`runs/release-6.rst`), one `make signoff` from a fresh clone into an empty build folder. `signoff run signoff/bac.toml --record` gave `SIGNOFF PASS bac: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +21.9 ps at SS and hold +6.1 ps at FF beyond the 8 ps requirement, but one own check failed: global route and sign-off read the WNS 26.1 ps apart, against the requirement's 25 ps (row `correlation_wns` of `signoff/pending`). **Release 1.0 (run release-3, commit 6f13cc0) is not signed off either:** its pre-route capacitance estimate is open on M7 (+15.2% against extraction, limit 10%), so its `make signoff` ended with an own check failed; separately, the `signoff` command passed it. Release-6 is not cut as release 1.1: besides the missed bound, its hold slack at FF is 1.8 ps below release 1.0's. Run release-7 (`runs/release-7.rst`) built the same flow again from a fresh clone of commit 2a8d8b4, whose bench reads back every port limit: the router's counts and every sign-off figure equal release-6's, `signoff run` gave `SIGNOFF PASS bac: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, record), with the fault check and the gate-level runs on the final netlist, and `make signoff` failed on the same bound.
 
 The ECO stage first swaps the cells of failing paths to their SLVT twins, which have the same footprint and pins, so that no placement or routing changes; only what is left is placed and routed, in sessions of its own (`runs/eco-3.rst`). On release-6 it took the extracted block from -13.0 ps to +21.9 ps with 17 swaps and two slew splits, 4 nets rerouted, in 5 minutes; on release-3 from -33.3 ps to +0.2 ps.
 
@@ -85,7 +85,7 @@ Release 1.0 is the design and flow of commit 6f13cc0 (RTL of commit 7dfd1be, fro
 
 ### The head: run release-6, not released
 
-Release 1.1 has not been cut. Its first candidate, commit 1fa89ca (run release-5, `runs/release-5.rst`), stopped in the ECO when a hold buffer could not be legalised. The head's flow (commit e9134da) is that candidate's with the ECO's hold acceptance of release 1.0 (+5 ps at FF), the kit's calibration checked against the kit's rules and the limits copy that plans 46,000 cells. Run release-6 built it from a fresh clone into an empty build folder in 2 h 29 min to the end of `make signoff`, then `make handoff`, `make check-views` and `make check-negative` in the same folder; every stage up to the ECO repeated release-5. `signoff run` passed, and `make signoff` failed on the global-route WNS bound alone, so it is not signed off; its hold at FF is also 1.8 ps below release 1.0's. `runs/signoff.csv` holds release-6's row. The commits after e9134da change records and documents only.
+Release 1.1 has not been cut. Its first candidate, commit 1fa89ca (run release-5, `runs/release-5.rst`), stopped in the ECO when a hold buffer could not be legalised. The head's flow (commit e9134da) is that candidate's with the ECO's hold acceptance of release 1.0 (+5 ps at FF), the kit's calibration checked against the kit's rules and the limits copy that plans 46,000 cells. Run release-6 built it from a fresh clone into an empty build folder in 2 h 29 min to the end of `make signoff`, then `make handoff`, `make check-views` and `make check-negative` in the same folder; every stage up to the ECO repeated release-5. `signoff run` passed, and `make signoff` failed on the global-route WNS bound alone, so it is not signed off; its hold at FF is also 1.8 ps below release 1.0's. `runs/signoff.csv` holds release-6's row, which release-7 wrote again unchanged. The commits after e9134da change the benches, records and documents only.
 
 At the head of the repository the flow is release-6's, not release 1.0's. Release 1.0 is rebuilt from commit 6f13cc0. The ECO scripts are all used by release-6's layout (17 swaps, two slew splits and their reroute); no ECO script or patch is left outside the flow.
 
