@@ -129,7 +129,7 @@ The plan of the block was worked through concrete cases before design work, and 
      - None in hardware. The specification leaves the block undefined until its first ``rst_n``. The assertions are not qualified by a reset having been seen, so an RTL run from all ones that sends traffic before any reset stops on them. Netlist runs carry no assertions.
      - test=both_resets from all ones (fails on the assertion, listed)
    * - S8
-     - Three drawn mutants survive the bench: the read enable of the egress port engine's banks forced on, a queue bank written in a slot that changes no entry, with the value that the bank already holds, and the write clock of one bank of the PG engine inverted, which forwarding hides. A sum bit of the headroom release arithmetic stuck at 1 is proved equivalent by the command on this machine (run bench-2); a run of the command that did not prove it counted it as a fourth survivor.
+     - Three drawn mutants survive the bench: the read enable of the egress port engine's banks forced on, a queue bank written in a slot that changes no entry, with the value that the bank already holds, and the write clock of one bank of the PG engine inverted, which forwarding hides. A sum bit of the headroom release arithmetic stuck at 1 is proved equivalent by the command in runs bench-2 and release-7; a run of the command in which that proof did not hold counted it as a fourth survivor.
      - Low
      - None. Each is argued from the RTL, not by a proof or a run, to change nothing seen at the ports (run record bench-2). The bars of the mutant check are met: 27 of 30 and 20 of 20 in bench-2, and 26 of 30 with the sum bit counted as a survivor.
      - signoff mutants
